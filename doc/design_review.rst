@@ -1,0 +1,89 @@
+============================
+Cerveteri-OCC design review
+============================
+
+The plan was reviewed twice by reviewers who had no part in it and worked only from the requirements and the plan.
+They worked concrete cases through the design and reported only faults they could show.
+Rows R1 to R8 come from the review of the first plan, and rows S1 to S5 from the review of the revised plan.
+S1 replaces the fix first chosen for R6, and S2 the one for R8, and the table gives the design as it now stands.
+
+Test references name the testbench runs (``+test=...``), the unit benches in ``tests/unit/``, the model tests in ``tests/test_model.py`` and the run records in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - High
+     - Lane 0 updates (4,0) at cycle 64 and needs the new label of (3,0). Lane 3 made it at cycle 3 but wrote row 3 back only at cycle 66, and no register held the old (4,1) and (5,0) that the precompute for (4,0) needs at cycle 60. The sweep either leaves the sequential order or stalls about 10 cycles per row group (about 1,200 cycles a tile).
+     - Circulating row registers turned over one 32-label word at a time, an up-row register in lane 0 and a down-row register in the last lane.
+     - ``+test=passes`` (1 and 12 passes), ``+test=workload`` (``FIGURE tile_cycles``), ``tests/unit/relax_tb`` at 1, 4 and 12 passes with LANES 4 and 2
+   * - R2
+     - High
+     - Every cost word was written one beat late, so word (15,63) waited for the next tile's first beat. The third tile's first beat then waits for a buffer that frees only when the second tile has loaded, a deadlock. A frame's last tile never relaxes when the source pauses.
+     - Column 63's word, whose right weight is 0, is written without waiting for another beat.
+     - ``+test=directed`` (one-tile frame ending with the source idle with all output beats counted, single-tile frame)
+   * - R3
+     - High
+     - A core reset at beat 300 of a tile while the estimator goes on from beat 301. Framing by beat count never realigns, and every later frame is wrong. A misplaced TLAST or TUSER does the same.
+     - A TUSER beat always starts a new frame at tile 0, row 0, and drops a cut tile. After a core reset or a framing error the ingest discards beats until a TUSER beat.
+     - ``+test=core_reset`` (reset mid tile, source resuming mid frame), ``+test=framing`` (early, late and missing TLAST and TUSER, later frames checked)
+   * - R4
+     - Medium
+     - 8K is 1,080 block rows, 67.5 tile rows. A 512-beat bottom tile was merged with the next 512 beats, and the next TUSER landed mid tile.
+     - Frame height register in block rows. The last tile row holds the remaining rows, and rows past the height are not loaded, used or output.
+     - ``+test=short_last_row`` (height 24, output beats per tile), ``tests/test_model.py`` (8K geometry), ``tests/unit/ingest_tb``
+   * - R5
+     - High
+     - Row 0 folded the tile-above term into the data terms with min(1023, ...). With D = {1000, 1010, 1023, 1023}, up weight 4, above label 2 and P[0..3][2] = {10, 5, 2, 2} the true costs {1040, 1030, 1031, 1031} give label 1, and the clipped ones a four-way tie and label 0.
+     - No fold. Costs are kept at 13 bits, and row 0 takes the above labels from a register per tile buffer as fixed up labels.
+     - ``+test=directed`` (row-0 case), ``tests/test_model.py`` (these numbers), ``tests/unit/relax_tb``
+   * - R6
+     - High
+     - ``rst_core_n`` falls in mid-cycle with ``s_axis_tvalid`` and ``s_axis_tready`` high. The ready flop, reset synchronously, still accepts one beat, which the reset then drops. Under output back-pressure the output clock gate is closed, so ``m_axis_tvalid`` stays high through the whole reset.
+     - Ready, valid and acknowledge are forced low by the synchronized reset (see S1), and every clock gate's enable is forced on during reset.
+     - ``+test=core_reset`` (under output back-pressure), ``+test=reset_min``, four-state reset run in ``runs/``
+   * - R7
+     - Medium
+     - A core reset in the two ``clk_reg`` cycles after the core raised the read acknowledge clears the read-data hold, and ``reg_ack`` may still rise with reset data, depending on the clocks' phase.
+     - The core side of the handshake is reset by ``rst_reg_n`` synchronized into ``clk_core``, and the core performs an access only while out of both resets.
+     - ``tests/unit/regs_tb`` (core reset in each ``clk_reg`` cycle of a read and a write, register-port reset in each phase), ``+test=reg_reset``, ``+test=core_reset``
+   * - R8
+     - Medium
+     - ECO on, previous label 3, costs {5, 9, 5, 8}. The root ties 5 against 5 and "prefer the side holding the previous label" gives 2, where the rule gives 0. The enable also needed three flops under per-frame sampling, and the block's old label was not present at the argmin.
+     - The root prefers the right side on a tie only when the previous label is the right pair's winner (carried in as in S2). The enable is one static bit, and the row register gives the block's old label at a fixed tap.
+     - ECO revision ``+test=directed`` (tie cases, this one included), ``tests/test_model.py`` (ECO tie rule)
+   * - S1
+     - High
+     - Resets asserted asynchronously into running logic. ``rst_core_n`` falls just before a ``clk_core`` edge and reaches some flops before the edge and others after it, so a state machine is half reset for a cycle. ``s_axis_tready`` falls in mid-cycle at the estimator's register.
+     - Each synchronizer synchronizes assertion as well as release, and its one output resets the flops and gates the ports. A transfer in the 2 to 3 cycles before it asserts belongs to the dropped traffic. The minimum lengths grow to 4 cycles of every clock that the reset feeds.
+     - ``+test=reset_min`` (minimum length, alone and together, random start state, each cycle of a register transfer), ``+test=core_reset``, ``+test=reg_reset``, ``tests/unit/regs_tb``
+   * - S2
+     - High
+     - The ECO used equality outputs of the compare-select nodes that the base never reads. Synthesis removes them (192 nodes, 16 argmins of three nodes in each of four lanes, about 576 cells), so the ECO would have to restore them and exceed its 500 cells.
+     - Nodes keep only a less-than. The ECO feeds the tie preference in as a carry-in at the lowest bit of the less-than, where an AND becomes a majority gate.
+     - Trial ECO record in ``runs/`` (cell count against 500), ECO revision ``+test=directed``, ``tests/unit/relax_tb``
+   * - S3
+     - Medium
+     - Software writes PENALTY0, and the estimator starts a frame before PENALTY1 is written. The whole frame runs with half of the new table.
+     - Double-buffered configuration with a COMMIT bit, taken at a frame start.
+     - ``+test=config`` (writes during a frame with and without COMMIT), ``tests/unit/regs_tb`` (COMMIT in the cycle of a frame start and around it)
+   * - S4
+     - Medium
+     - The tie-break bit is changed "between frames" after the input has ended but while the frame's last tile still relaxes. That tile changes rule in mid-pass and matches neither model.
+     - The bit may change only while STATUS.IDLE reads 1, after the frame's last output beat and before the next frame's first input beat, with the input held off.
+     - ECO revision ``+test=config`` (bit changed under the rule, frames before and after checked with each rule)
+   * - S5
+     - High
+     - Beat (r,63) had to write word (r,62), waiting for its right neighbour, and word (r,63) into the same single-port bank in one clock.
+     - Column 63's word is written one clock after its beat, when the next beat writes nothing on that channel. The previous-row store's writes also come after their beat, so that a write never meets the read of its own address.
+     - ``tests/unit/ingest_tb`` (column 63, held-back rows, accesses per memory and cycle), ``+test=backpressure`` (input gaps), the 64x64 wrapper's assertion in all runs
+
+One budget was close but not shown to fail.
+The clock path from the south-west corner to the farthest leaf is about 380 um, about 285 ps with LVT buffers and 370 ps with RVT against the 350 ps limit.
+The tree is built of LVT buffers, and the insertion and skew check in ``runs/`` covers it at all corners.

@@ -1,0 +1,557 @@
+===========================
+Cerveteri-OCC specification
+===========================
+
+Cerveteri-OCC is the occlusion classifier of an 8K frame-rate converter.
+For every 4x4 block of a frame it decides whether the block is visible in both frames, covered, uncovered or unreliable (labels 0 to 3).
+The motion estimator supplies four 10-bit match errors and a forward and a backward motion vector per block.
+We turn the vector differences between neighbours into edge weights, relax the labels of a tile of 64 by 16 blocks with a few raster-order passes, and stream the final labels to the interpolator.
+
+The block is one flat ASAP7 design with one functional clock of 1.0 GHz, eleven SRAMs and about 50,000 cells (estimate).
+Ports, beat formats, registers and the outcome of requests that meet on one resource are given in *Cerveteri-OCC ports and registers*.
+Numbers marked as estimates come from the first plan and are replaced as synthesis and layout runs give them.
+
+Function
+========
+
+Tiles and frames
+----------------
+
+A tile is 64 columns by 16 rows of blocks.
+A frame is W tiles wide (1 to 32) and H block rows high (1 to 2,047), so it has ceil(H/16) tile rows.
+The last tile row holds the remaining H - 16 * (ceil(H/16) - 1) rows.
+At 8K (W = 30, H = 1,080) that is 67 full tile rows and one of 8 rows.
+Rows past the frame height do not exist. They are not loaded, take no part in any cost and are not output.
+
+Tiles do not interact left and right.
+Column 0 has no left neighbour and column 63 has no right neighbour.
+Vertically, row 0 of a tile sees row 15 of the tile directly above it in the same frame columns, except in the first tile row of a frame.
+
+Edge weights
+------------
+
+The distance between blocks A and B is the sum of the four absolute differences of their vector components (forward x and y, backward x and y)::
+
+    d = |fxA - fxB| + |fyA - fyB| + |bxA - bxB| + |byA - byB|      (0 to 2,044)
+    w = CURVE[min(15, d >> CURVE_SHIFT)]                             (6 bits)
+
+Block (r, c) of a tile has four weights:
+
+* ``w_up`` is the weight to (r-1, c). For r = 0 it is the weight to row 15 of the tile above, and 0 in the first tile row of a frame.
+* ``w_left`` is the weight to (r, c-1), and 0 at c = 0.
+* ``w_right`` is ``w_left`` of (r, c+1), and 0 at c = 63.
+* ``w_down`` is ``w_up`` of (r+1, c), and 0 on the last present row.
+
+Labels
+------
+
+The initial label of a block is the label with the smallest match error D[l], ties going to the lowest label.
+
+The cost of label l is::
+
+    Cost(l) = D[l] + w_up * P[l][U] + w_left * P[l][L] + w_right * P[l][R] + w_down * P[l][Dn]
+
+P is the programmable 4x4 penalty table of 4-bit entries, indexed by the block's own label and the neighbour's label.
+U, L, R and Dn are the neighbours' current labels.
+A neighbour with weight 0 adds nothing, whatever its label.
+The largest cost is 1,023 + 4 * 63 * 15 = 4,803, so costs are kept at 13 bits and never clipped.
+Row 0's up label is the initial label of the block above, and it stays fixed for the whole tile.
+
+A pass updates each present block once, in raster order and in place.
+Up and left neighbours already carry this pass's labels, while right and down neighbours still carry the previous pass's (the initial labels in the first pass).
+The new label is the one with the smallest cost, ties going to the lowest label.
+The hardware must match this plain sequential sweep exactly.
+A tile runs 1 to 12 passes and is then output.
+
+In the ECO revision, CONTROL.TIE_PREVIOUS = 1 changes the tie rule.
+A block keeps its label from before the update when that label's cost equals the minimum, and otherwise the lowest label with the minimum cost wins.
+With the bit at 0 the ECO revision behaves exactly like the base.
+
+The Python model in ``model/`` implements this section bit for bit, together with framing, dropped tiles and the configuration commit, and writes the expected outputs that the testbench reads.
+
+Units and data flow
+===================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Unit
+     - Job
+   * - ``occ_ingest``
+     - Input stream and framing, vector distances, weight curve, initial labels, above labels, cost words
+   * - ``occ_cost_banks``
+     - Eight 256x64 single-port banks, write steering, bank read mux and its output register
+   * - ``occ_lane`` (x LANES)
+     - The label update, one block per cycle
+   * - ``occ_label_plane``
+     - 1R1W 64x64 store of both tiles' labels and its port arbitration
+   * - ``occ_sequencer``
+     - Tile buffer ownership, pass count, swap, hand-over to the output
+   * - ``occ_output``
+     - Output stream
+   * - ``occ_regs``
+     - Register port handshake, crossing into ``clk_core``, register file
+   * - Wrappers
+     - Every SRAM, clock gate, synchronizer and reset synchronizer sits in a wrapper module of its own
+
+Cost words
+----------
+
+The ingest packs one 64-bit cost word per block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Bits
+     - Field
+     - Note
+   * - [63:58]
+     - ``w_down``
+     - Written only in held-back rows, 0 elsewhere
+   * - [57:52]
+     - ``w_right``
+     -
+   * - [51:46]
+     - ``w_left``
+     -
+   * - [45:40]
+     - ``w_up``
+     -
+   * - [39:0]
+     - D3, D2, D1, D0
+     - 10 bits each, D0 lowest
+
+Row r of tile buffer b sits in bank 4b + (r mod 4) at address (r div 4) * 64 + c.
+Banks 0 to 3 hold one buffer and banks 4 to 7 the other.
+The lanes always work on consecutive rows, so they read different banks, one word each per cycle.
+
+* ``w_right`` is the next block's ``w_left``, so word (r, c) is written when beat (r, c+1) arrives.
+  Column 63's right weight is 0, and its word is written one clock after its beat whether or not another beat follows.
+* ``w_down`` is the ``w_up`` of the block below.
+  Lanes 0 to LANES-2 take it from the word that the next lane reads for the block below one cycle later.
+  The last lane's row below belongs to lane 0's next row, which lane 0 reads about 64 cycles later, and that bank has no spare read cycle.
+  The ingest therefore holds back the words of rows LANES-1, 2*LANES-1 and so on, except the last present row, fills in ``w_down`` when the row below arrives, and writes them on a second write channel.
+  The two channels always address consecutive rows and therefore different banks.
+
+Ingest memories
+---------------
+
+* The previous-row store (1R1W 64x64) holds the previous row's vectors (36 bits), or after a held-back row that row's partial cost words (58 bits).
+  A beat reads its column, and its own entry is written some cycles later, behind the reads, so that a read and a write in one cycle always address different columns.
+* The above-row store (2048x39, single port) holds one entry per frame column (address tile * 64 + c).
+  Held-back rows write their vectors there, and row 15 writes its vectors with its initial label (bit 38 is spare).
+  Row 0 reads the entry of the tile above, and the row after a held-back row reads that row's vectors.
+  At LANES = 2 every row uses it, odd rows writing and even rows reading.
+* Each memory sees at most one read and one write per beat, and the 2048x39 at most one access.
+* At row 0 the above row's initial labels go into a 128-bit register that belongs to the tile buffer being loaded, and lane 0 uses them as row 0's up labels in all passes.
+
+Lanes and the label plane
+-------------------------
+
+Lane k owns rows k, k+LANES, k+2*LANES and so on, and runs one block behind lane k-1.
+Each lane keeps its current row in a circulating 64-label row register, so the block's own old label, its right neighbour's and the next row's sit at fixed taps.
+The register turns over one 32-label word at a time.
+A word is written back to the label plane as soon as its last label is final, and that half is reloaded with the lane's next row about 25 cycles before it is needed.
+
+* Lane k takes its down neighbours' old labels from lane k+1's row register.
+* The last lane has a down-row register, loaded from the plane with the next row group's first row.
+* Lane 0 has an up-row register holding the previous group's last row with its new labels.
+  It is either loaded from the plane or captured from the last lane's outputs, and both are cycle-exact.
+
+The label plane holds 32 words per tile buffer, two per row, at word address {buffer, row, half}.
+Per pass of 256 cycles at four lanes the lanes make about 44 reads and 32 writes, in bursts of at most four.
+The ingest adds 32 writes of initial labels per tile and the output 32 reads, so each port stays under a third busy.
+
+Tile buffers
+------------
+
+A tile buffer swaps when its tile has finished relaxing and the other buffer has finished loading.
+A frame's last tile relaxes as soon as it is loaded, even when the source then goes idle.
+Passes and the penalty table travel with each tile, so a tile relaxes with the settings of its frame while the next frame loads with another set.
+
+The recurrence
+==============
+
+Each new label must reach the next block in its lane and the block below in the next lane on the following cycle.
+Without that a pass no longer follows the sequential sweep, so the update cannot be pipelined through the labels.
+Only a small selection depends on those two fresh labels, and we precompute everything else.
+
+* Four cycles or more ahead, each lane forms the partial cost of each label from the data terms and the old right and down labels.
+* It adds the up and left terms for all 16 combinations of up and left label, and takes the 16 argmins.
+* The last stage selects one of the 16 two-bit results with the fresh up label and the fresh left label, and registers it.
+  The up label comes from the previous lane's output of the previous cycle (lane 0 uses its up-row register, or the above labels in row 0).
+  The left label is the lane's own output of the previous cycle.
+
+The loop is then one flop, two levels of 4:1 mux and a short wire to the next lane.
+The rest is pipelined at one 13-bit add or one 13-bit compare and select per stage.
+The cost-bank read adds 218 ps (typical view) plus the bank mux, so the bank data is registered right after the mux, and a lane sees its data two cycles after the request.
+
+Compare and select
+------------------
+
+Each argmin is a tree of two-input compare-select nodes, label 0 against 1 and 2 against 3, then a root between the two winners.
+A node has only a less-than output and takes the right input when it is strictly smaller, so ties go to the lower label.
+The less-than is the carry out of left + ~right, whose carry-in the base ties to 0.
+Synthesis keeps ``occ_compare_select`` as a separate module, because the ECO edits it.
+
+The ECO feeds the tie preference in as that carry-in.
+With a carry-in of 1 the node takes the right input on a tie, and the AND at the lowest bit of the carry chain becomes a majority gate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Node
+     - Carry-in with TIE_PREVIOUS = 1
+   * - 0 against 1
+     - Previous label is 1
+   * - 2 against 3
+     - Previous label is 3
+   * - Root
+     - Previous label is the winner of the 2 against 3 node
+
+The previous label is taken from its fixed tap of the row register, and the enable is one static register bit.
+We estimated the change at about 350 cells for four lanes (estimate), against the 500 that the ECO may add or move.
+A trial ECO on the base database before netlist freeze counts them.
+
+Throughput
+==========
+
+A pass takes 16 * 64 / LANES cycles (256 at four lanes).
+Passes follow back to back, because a pass's first row needs only the previous pass's second row.
+A tile of P passes then takes P * 16 * 64 / LANES cycles plus LANES plus the pipeline depth, which at four lanes and four passes is about 1,060 cycles (estimate).
+The ingest of the next tile (1,024 beats) runs underneath, so at four lanes and fewer than four passes the input rate sets the tile time.
+
+8K at 120 frames/s is 1,920 x 1,080 blocks, 2,073,600 blocks per frame and 0.25 G blocks/s.
+A frame of 2,010 full tiles and 30 half tiles then allows about 4,080 cycles per tile.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 22 22 24
+
+   * - LANES
+     - Passes
+     - Cycles per tile
+     - G blocks/s
+     - 8K frames/s
+   * - 4
+     - 4
+     - 1,060
+     - 0.97
+     - 466
+   * - 4
+     - 8
+     - 2,084
+     - 0.49
+     - 237
+   * - 4
+     - 12
+     - 3,108
+     - 0.33
+     - 159
+   * - 2
+     - 7
+     - 3,620
+     - 0.28
+     - 136
+   * - 2
+     - 8
+     - 4,132
+     - 0.25
+     - 119.5
+
+The table assumes about 36 cycles of lane stagger and pipeline per tile, which the workload run replaces with its measured ``FIGURE tile_cycles``.
+The specification's throughput limit is 1,100 cycles per tile at four passes. At another lane count the measured cycles are scaled by LANES / 4 before the comparison.
+On these estimates, eight passes at two lanes miss 120 frames/s by about half a percent and seven passes meet it.
+
+Clocks and resets
+=================
+
+Clock domains
+-------------
+
+``clk_core`` (1.0 GHz) clocks everything except the register port's ``clk_reg`` side.
+``clk_reg`` (100 MHz) is asynchronous to it.
+The register file itself is on ``clk_core``.
+
+The register port crosses as a four-phase handshake:
+
+* ``reg_write``, ``reg_addr`` and ``reg_wdata`` are captured in ``clk_reg`` flops while the request is up, and the core reads them only behind the synchronized request.
+* Request and acknowledge each pass a two-flop synchronizer (``occ_sync_bit``).
+* Read data is held in a ``clk_core`` register and captured by ``clk_reg`` flops behind the synchronized acknowledge.
+
+All crossings, including the raw reset inputs, are bounded by a maximum delay of 1.0 ns that ignores clock latency, with hold removed.
+
+Reset synchronizers
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 18 18 38
+
+   * - Signal
+     - From
+     - Into
+     - Resets
+   * - ``core_reset_n``
+     - ``rst_core_n``
+     - ``clk_core``
+     - Every functional ``clk_core`` flop, the register file
+   * - ``reg_reset_n``
+     - ``rst_reg_n``
+     - ``clk_reg``
+     - The ``clk_reg`` side of the register handshake
+   * - ``reg_reset_core_n``
+     - ``rst_reg_n``
+     - ``clk_core``
+     - The core side of the handshake (request synchronizer, acknowledge, read-data hold)
+
+Each synchronizer is two flops whose D input is the port level, so it synchronizes assertion as well as release.
+Running logic therefore sees a reset change only at a clock edge of its domain.
+The synchronized reset asserts 2 to 3 cycles after the port falls and releases 2 to 3 cycles after it rises.
+In scan mode the raw port replaces the synchronizer output.
+
+Functional flops use the synchronized reset synchronously, because ASAP7 scan flops have no asynchronous reset.
+Datapath flops whose contents are qualified by a valid bit have no reset.
+The same synchronized signal forces ``s_axis_tready``, ``m_axis_tvalid`` and ``reg_ack`` low, so no port transfers while the logic behind it is in reset.
+
+Clock gates sit behind ``occ_clock_gate``, one per lane, one for the ingest datapath and one for the output unit.
+Each gate's enable is its functional enable or ``~core_reset_n``, and its test enable is ``scan_mode``.
+The gate's latch passes the forced enable in the low phase of the cycle in which the reset asserts, so gated flops are reset on the same edge as the others.
+
+Minimum reset lengths
+---------------------
+
+Both clocks must run during a reset, and either reset may be asserted alone, or both together, at any time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Port
+     - Minimum low time
+   * - ``rst_core_n``
+     - 4 ``clk_core`` cycles
+   * - ``rst_reg_n``
+     - 4 ``clk_reg`` cycles and 4 ``clk_core`` cycles
+
+The rule behind both figures is that a reset must have reached every flop it feeds before the port rises.
+The first clock edge after the port falls comes within one cycle, the synchronizer output falls on the second or third edge, and the flops take the reset on the edge after that.
+Each flop is therefore reset within four cycles of its clock after the fall, which sets the minimum.
+Each side releases at least two cycles after the rise, so no part of the block leaves reset while another part has not yet entered it.
+
+For ``rst_reg_n`` this matters in both domains.
+When the core side comes out of reset, the ``clk_reg`` request flop is already clear, so the core never takes a stale request.
+When the ``clk_reg`` side comes out, the core's acknowledge is already clear, so ``reg_ack`` never rises for a dropped request.
+A port may still complete a transfer in the 2 to 3 cycles before its synchronized reset asserts, and that transfer belongs to the traffic that the reset drops.
+
+Scan
+----
+
+The block has full scan in eight chains.
+Chain 7 holds exactly the ``clk_reg`` flops, and the ``clk_core`` flops are balanced over chains 0 to 6.
+Shift runs both clocks at 100 MHz with ``scan_en`` and ``scan_mode`` high.
+Flops are swapped for scan flops after the floorplan and stitched by location after a first global placement.
+No chain ends on the first stage of a synchronizer.
+ASAP7's scan flop has only an inverted output, so chains invert between stages.
+
+Floorplan
+=========
+
+Macro and core area
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 26 17 17
+
+   * - Macro
+     - Count
+     - Size (um)
+     - Area (um2)
+     - Total (um2)
+   * - ``fakeram_256x64`` (cost banks)
+     - 8
+     - 16.72 x 42.0
+     - 702
+     - 5,618
+   * - ``fakeram7_2048x39`` (above-row store)
+     - 1
+     - 20.33 x 166.6
+     - 3,387
+     - 3,387
+   * - ``fakeregfile_64x64`` (previous-row store, label plane)
+     - 2
+     - 8.36 x 28.0
+     - 234
+     - 468
+   * - All macros
+     - 11
+     -
+     -
+     - 9,473
+
+The core is sized from the cells and macros at 52% utilization, counted as (cells + macros) / core area:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Quantity
+     - Value
+   * - Standard cells
+     - 6,000 um2 for 50,000 cells, 0.12 um2 a cell (estimate)
+   * - Core area
+     - (6,000 + 9,473) / 0.52 = 29,760 um2 (estimate)
+   * - Core outline, 2:1
+     - width sqrt(29,760 / 2) = 122 um, height 244 um (estimate)
+   * - Macro share of the core
+     - 32%
+   * - Cell density outside the macros
+     - 6,000 / 20,290 = 30% (estimate)
+
+The outline is recomputed from the cell area of the first synthesis with the same formula and then frozen.
+It stands taller than wide because the 2048x39 is 166.6 um tall.
+The fakerams have all signal pins on their left edge in M4, and their supply stripes run horizontally in M4.
+Rotating them would turn those stripes parallel to our M5 straps, so the macros are not rotated, and we use R0 and MY to face their pins west or east.
+
+Placement
+---------
+
+We place from the data flow:
+
+* West: the 2048x39 flush with the core edge in the upper part, in MY so that its pins face east.
+  The ``s_axis_*`` pins sit on the west edge below it, with the ingest logic and the previous-row store beside them.
+* Centre: the cost banks in four rows, one per lane.
+  Bank k (MY, pins east) and bank k+4 (R0, pins west) face each other across a channel that holds lane k.
+  The lane rows are stacked in lane order so that each lane's labels reach the next lane's row.
+* East: the label plane with its pins facing the lanes, then the output logic and the ``m_axis_*`` pins.
+* South: the register block above the register port, ``clk_reg``, reset and scan pins.
+  The ``clk_core`` pin is at the south-west corner.
+
+Across the core the macros take about 62 um of the 122 um width (20.3 for the 2048x39, 33.4 for a bank pair, 8.4 for the label plane), which leaves about 60 um for the lane channel, the ingest and the output logic.
+The four bank rows take 168 um of the 244 um height and leave about 76 um for the register block and the clock entry in the south.
+The fakeram views ask for 50 ps of hold on each input, so a halo on each macro's pin edge leaves room for about five hold buffers per input pin.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 12 34
+
+   * - Edge
+     - Ports
+     - Pins
+     - Span and pitch
+   * - West
+     - ``s_axis_*``
+     - 132
+     - About 70 um below the 2048x39, about 0.5 um a pin on M4 and M6
+   * - East
+     - ``m_axis_*``
+     - 68
+     - Beside the output logic, on M4 and M6
+   * - South
+     - ``reg_*``, ``clk_reg``, ``rst_core_n``, ``rst_reg_n``, ``scan_*``
+     - 96
+     - 122 um, about 1.2 um a pin on M5 and M7
+   * - South-west corner
+     - ``clk_core``
+     - 1
+     -
+
+Signals use M1 to M7 (routing on M2 to M7), and M8 and M9 carry only power.
+
+Clock tree
+----------
+
+``clk_core`` enters at the south-west corner next to the chip's clock generator, far from the lanes.
+A trunk runs from the pin to the centre of the lane rows and feeds a balanced tree.
+The path from the pin to the farthest leaf is about 380 um (122 + 244 um of core plus detours).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Quantity
+     - Figure
+     - Limit
+   * - Insertion, LVT buffers
+     - About 285 ps (estimate)
+     - 350 ps
+   * - Insertion, RVT buffers
+     - About 370 ps (estimate)
+     - 350 ps
+   * - Skew
+     - Measured after the tree
+     - 80 ps
+
+The tree is built from LVT buffers because RVT would miss the insertion limit, and LVT leaves about 65 ps of margin.
+The limits apply at all corners, and the slow corner binds insertion.
+The SRAM clock pins hang on the register tree rather than on a separate macro tree, so that the banks' read data and the registers that take it share one arrival.
+Skew counts most on the lane-to-lane recurrence, a short path with little hold margin, so we keep the four lanes under neighbouring branches of the tree.
+Insertion and skew are measured at each corner by a project script after the tree is built.
+
+Power and IR drop
+=================
+
+The grid has M1 and M2 rails, M5 and M6 straps, and M7 to connect to M8 and M9, which carry only power and form the block's supply pins (VDD and VSS).
+The macros are reached by M5 straps over their M4 supply stripes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Load
+     - Power (mW)
+     - Note
+   * - 8 x 256x64 at 2.5 mW
+     - 20.0
+     - Specification
+   * - 2048x39
+     - 3.0
+     - Specification
+   * - 2 x 64x64 at 1.5 mW
+     - 3.0
+     - Specification
+   * - Logic and clock tree
+     - 30.0
+     - Budget until the workload run gives it
+   * - Total
+     - 56.0
+     - About 80 mA at 0.7 V
+
+The specification allows a static drop of 3% per rail, and the drops of the block and the level above add.
+We share it as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Part of the supply path
+     - Share
+     - At 0.7 V
+   * - Block grid, from its M9 straps to the cells and macros
+     - 1.0%
+     - 7 mV
+   * - SoC grid and bumps, down to the block's M9 straps
+     - 2.0%
+     - 14 mV
+
+The block's part is measured by sign-off at the workload's power with the macro figures above, fed at the block's M9 straps.
+The larger share goes to the level above because its drop grows with the distance between bumps, which the block cannot influence.
+
+Implementation
+==============
+
+The flow is flat.
+Synthesis runs at the slow corner with LVT, RVT and SLVT cells, holding SLVT to at most 28% of cells, keeping registers as written and ``occ_compare_select`` as a separate module.
+The layout stages (floorplan, scan swap, power grid, placement, scan stitch, clock tree, timing repair, routing) each save a database.
+The ECO is a script on the frozen database, with its RTL change kept as a patch.
+Which tool runs each step is listed in ``tools/``.
+
+Timing targets are setup at SS (0.63 V, 100 C) and hold at SS and FF, with 5% OCV, 30 ps of setup and 8 ps of hold uncertainty.
+The SRAMs have only a typical view, so they carry a 10% derate, and figures that rest on their timing are estimates.
