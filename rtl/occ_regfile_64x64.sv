@@ -23,8 +23,9 @@ module occ_regfile_64x64 (
 
   // The macro leaves a same-cycle read of the written word undefined, so the users never do it.
   always_ff @(posedge clock) begin
-    assert (!(read_enable && write_enable && read_address == write_address))
-      else $error("regfile read and write of word %0d in one cycle", read_address);
+    if (read_enable && write_enable)
+      assert (read_address != write_address)
+        else $error("regfile read and write of word %0d in one cycle", read_address);
   end
 
 endmodule
