@@ -340,7 +340,7 @@ def generated():
 def test_committed_cases_match_generator(generated):
     files, _ = generated
     directory = ROOT / "tests" / "cases"
-    assert sorted(path.name for path in directory.iterdir()) == sorted(files)
+    assert sorted(path.name for path in directory.iterdir() if path.is_file()) == sorted(files)
     for name, text in files.items():
         assert (directory / name).read_bytes() == text.encode(), name
 

@@ -1,0 +1,83 @@
+# DESIGN
+set design_name occ
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set results_dir $::env(RESULTS_DIR)
+set reports_dir $::env(REPORTS_DIR)
+
+# LIBRARIES
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lef_flavors {R L SL}
+set liberty_flavors {LVT RVT SLVT}
+set liberty_groups {AO_%s_SS_nldm_211120.lib.gz INVBUF_%s_SS_nldm_220122.lib.gz OA_%s_SS_nldm_211120.lib.gz SEQ_%s_SS_nldm_220123.lib SIMPLE_%s_SS_nldm_211120.lib.gz}
+set above_store_master fakeram7_2048x39
+set bank_master fakeram_256x64
+set regfile_master fakeregfile_64x64
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
+
+# FLOORPLAN
+set site_name asap7sc7p5t
+set core_utilization 0.52
+set core_aspect_ratio 2.0
+set core_margin 2.16
+set macro_halo 2.0
+set macro_track_margin 0.1
+set row_min_width 14.0
+set ingest_channel 20.0
+set bank_row_gap 4.0
+set hold_buffer_cell BUFx2_ASAP7_75t_R
+set hold_buffers_per_input 5
+set label_plane_pattern *label_plane*
+set orientation_above_store MY
+set orientation_bank_west MY
+set orientation_bank_east R0
+set orientation_label_plane R0
+set orientation_previous_store MY
+
+# PINS
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set pins_west {s_axis_*}
+set pins_east {m_axis_*}
+set pins_south {reg_* clk_reg rst_* scan_*}
+set pin_corner_clock clk_core
+set pin_corner_offset 1.0
+set pin_corner_limit 5.0
+
+# TAPS AND TIES
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set tie_separation 5
+
+# POWER GRID
+set supply_pin_layers {M8 M9}
+set rail_width 0.018
+set m5_strap {0.12 0.072 2.16 1.5}
+set m6_strap {0.288 0.096 4.32 1.504}
+set m7_strap {0.544 0.192 10.8 2.0}
+set m8_strap {1.6 1.0 21.6 4.0}
+set m9_strap {1.6 1.0 21.6 4.0}
+set m6_m7_cut_pitch 0.078
+set m8_m9_cut_pitch 0.114
+set m8_resistance 8.4e-3
+set m9_resistance 8.9e-3
+
+# ROUTING LAYERS
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# PLACEMENT
+set place_density 0.62
+set place_seed 1
+set place_setup_margin 0
+
+# SCAN
+set scan_flop_pattern {^DFF([HL])QN(x[0-9]+)_(ASAP7_75t_[A-Z]+)$}
+set scan_twin_replacement {SDF\1\2_\3}
+set scan_chain_count 8
+set scan_register_chain 7
+set scan_core_clock clk_core
+set scan_register_clock clk_reg
+set scan_enable_port scan_en
+set scan_asynchronous_inputs {rst_core_n rst_reg_n}
+set scan_buffer_cell BUFx2_ASAP7_75t_R
+set scan_inverter_cell INVx2_ASAP7_75t_R
