@@ -1,0 +1,49 @@
+{
+  "top": "occ",
+  "files": [
+    "rtl/occ_pkg.sv",
+    "rtl/occ.sv",
+    "rtl/occ_clock_gate.sv",
+    "rtl/occ_compare_select.sv",
+    "rtl/occ_cost_banks.sv",
+    "rtl/occ_ingest.sv",
+    "rtl/occ_ingest_argmin.sv",
+    "rtl/occ_ingest_weight.sv",
+    "rtl/occ_label_plane.sv",
+    "rtl/occ_lane.sv",
+    "rtl/occ_lane_argmin.sv",
+    "rtl/occ_lane_cost.sv",
+    "rtl/occ_output.sv",
+    "rtl/occ_regfile_64x64.sv",
+    "rtl/occ_regs.sv",
+    "rtl/occ_regs_port.sv",
+    "rtl/occ_reset_sync.sv",
+    "rtl/occ_sequencer.sv",
+    "rtl/occ_sram_2048x39.sv",
+    "rtl/occ_sram_256x64.sv",
+    "rtl/occ_sync_bit.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk_core", "period_ns": 1.0, "target_ns": 1.0},
+    {"port": "clk_reg", "period_ns": 10.0, "target_ns": 10.0}
+  ],
+  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "rst_reg_n", "active": "low", "sync": false}
+  ],
+  "bench": {
+    "top": "occ_tb",
+    "files": ["tb/occ_tb_pkg.sv", "tb/occ_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "plusargs": ["+test=smoke"]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/occ_model.py",
+  "macros": ["fakeram_256x64", "fakeram7_2048x39", "fakeregfile_64x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/occ.mk", "sdc": ["constraints/occ_func.sdc"]},
+  "goal": {"figure": null, "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
