@@ -25,25 +25,74 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "clk_reg", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk_core",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "clk_reg",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rst_reg_n", "active": "low", "sync": false}
+    {
+      "port": "rst_reg_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "occ_tb",
-    "files": ["tb/occ_tb_pkg.sv", "tb/occ_tb.sv"],
+    "files": [
+      "tb/occ_tb_pkg.sv",
+      "tb/occ_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
-    "plusargs": ["+test=smoke"]
+    "data": [
+      "tests/cases"
+    ],
+    "plusargs": [
+      "+test=workload",
+      "+test=passes",
+      "+test=width",
+      "+test=short_rows",
+      "+test=backpressure +seed=2",
+      "+test=framing +seed=3",
+      "+test=config +seed=4",
+      "+test=reset_traffic +seed=5 +reg_period_ns=10.003",
+      "+test=reset_min +seed=6 +reg_period_ns=9.997 +reg_phase_ns=6.1",
+      "+test=directed +seed=7",
+      "+test=soak +seed=8",
+      "+test=soak +seed=9 +reg_period_ns=10.003"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/occ_model.py",
-  "macros": ["fakeram_256x64", "fakeram7_2048x39", "fakeregfile_64x64"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_2048x39",
+    "fakeregfile_64x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/occ.mk", "sdc": ["constraints/occ_func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/occ.mk",
+    "sdc": [
+      "constraints/occ_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

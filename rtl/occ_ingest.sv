@@ -633,16 +633,16 @@ module occ_ingest #(
     end
   end
 
-  // The checks wait for reset, because the valids hold power-up values until the first reset edge.
+  // The checks wait for reset and pass unknown values, because the state before the first reset is garbage.
   always_ff @(posedge clk_core) begin
     if (core_reset_n) begin
-      assert (!(channel_a_continued && channel_a_row_end))
+      assert ((channel_a_continued && channel_a_row_end) !== 1'b1)
         else $error("ingest channel a has two words in one cycle");
-      assert (!(partial_continued && (partial_row_end || vector_write)))
+      assert ((partial_continued && (partial_row_end || vector_write)) !== 1'b1)
         else $error("ingest previous-row store has two writes in one cycle");
-      assert (!(above_early_access && above_late_write))
+      assert ((above_early_access && above_late_write) !== 1'b1)
         else $error("ingest above-row store has two accesses in one cycle");
-      assert (!(word_complete && slot_full && !init_write_ready))
+      assert ((word_complete && slot_full && !init_write_ready) !== 1'b1)
         else $error("ingest label word overwritten before the plane took it");
     end
   end

@@ -78,9 +78,9 @@ module occ_label_plane
 
   always_ff @(posedge clock) begin
     if (reset_n) begin
-      assert ($onehot0(lane_read_valid))
+      assert ($onehot0(lane_read_valid) !== 1'b0)
         else $error("two lanes read the label plane in one cycle");
-      assert ($onehot0(lane_write_valid))
+      assert ($onehot0(lane_write_valid) !== 1'b0)
         else $error("two lanes write the label plane in one cycle");
     end
   end
