@@ -73,6 +73,7 @@ module occ_ingest #(
   logic       column_is_last;  // column is 63
 
   logic       pipeline_busy;
+  logic       stages_busy;     // some taken beat still in stages 1 to 6 or the bank channels
   logic       slot_full;
 
   // ROWS OF THE CURRENT TILE ROW
@@ -285,8 +286,9 @@ module occ_ingest #(
     end
   end
 
-  assign pipeline_busy = beat_valid || stage1_valid || stage2_valid || stage3_valid
-                      || stage4_valid || stage5_valid || stage6_valid || write_a_valid || write_b_valid;
+  assign stages_busy = stage1_valid || stage2_valid || stage3_valid || stage4_valid
+                    || stage5_valid || stage6_valid || write_a_valid || write_b_valid;
+  assign pipeline_busy = beat_valid || stages_busy;
 
   // STAGE 0: MEMORY ACCESS
   logic [1:0] beat_label;
@@ -371,9 +373,14 @@ module occ_ingest #(
 
   assign word_complete = stage1_valid && stage1_column[4:0] == 5'd31;
 
+  // Label slots take decoded enables, not a part-select at a variable offset. Synthesis turns that
+  // form into a shift by a negative amount, and the part-select that it writes back for it
+  // simulates wrongly.
   always_ff @(posedge datapath_clock) begin
-    if (stage1_valid && !word_complete) begin
-      collected_labels[2*stage1_column[4:0] +: 2] <= stage1_label;
+    for (int column = 0; column < 31; column++) begin
+      if (stage1_valid && stage1_column[4:0] == 5'(column)) begin
+        collected_labels[2*column +: 2] <= stage1_label;
+      end
     end
     if (word_complete) begin
       slot_data <= {stage1_label, collected_labels};
@@ -428,11 +435,13 @@ module occ_ingest #(
   assign above_label_write = stage2_valid && stage2_row == 4'd0 && !stage2_up_zero;
 
   always_ff @(posedge datapath_clock) begin
-    if (above_label_write && !tile_buffer) begin
-      above_labels_0[2*stage2_column +: 2] <= stage2_above_label;
-    end
-    if (above_label_write && tile_buffer) begin
-      above_labels_1[2*stage2_column +: 2] <= stage2_above_label;
+    for (int column = 0; column < 64; column++) begin
+      if (above_label_write && stage2_column == 6'(column) && !tile_buffer) begin
+        above_labels_0[2*column +: 2] <= stage2_above_label;
+      end
+      if (above_label_write && stage2_column == 6'(column) && tile_buffer) begin
+        above_labels_1[2*column +: 2] <= stage2_above_label;
+      end
     end
   end
 
@@ -648,6 +657,8 @@ module occ_ingest #(
   end
 
   // STATUS
-  assign idle = !tile_open && !tile_closing && !pipeline_busy && !slot_full;
+  // A beat in the input register counts only if it is taken, so a stream of discarded beats leaves
+  // the block idle.
+  assign idle = !tile_open && !tile_closing && !beat_taken && !stages_busy && !slot_full;
 
 endmodule

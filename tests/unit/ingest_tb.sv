@@ -335,6 +335,8 @@ module ingest_tb;
   int label_stalls = 0;
   int start_stalls = 0;
   int beats_accepted = 0;
+  int discard_cycles = 0;     // cycles in a row with only discarded beats since the last tile
+  int discard_idle_checks = 0;
   bit pending_beat = 0;
   logic [127:0] pending_data;
   logic pending_last;
@@ -625,6 +627,7 @@ module ingest_tb;
       previous_read_expected = 0;
       error_expected = 0;
       pending_beat = 0;
+      discard_cycles = 0;
       forget_tile();
       relax_queue.delete();
       relax_timer = 0;
@@ -710,6 +713,20 @@ module ingest_tb;
         take_beat(pending_data, pending_last, pending_user, pending_settings);
         last_beat_time = cycle;
         pending_beat = 0;
+      end
+
+      // Discarded beats leave the unit idle once a dropped tile has drained, which takes under
+      // eight cycles.
+      if (model_discarding && !model_tile_open && !expected_pending) begin
+        discard_cycles++;
+      end else begin
+        discard_cycles = 0;
+      end
+      if (discard_cycles > 8) begin
+        discard_idle_checks++;
+        if (idle !== 1'b1) begin
+          fail("idle low while beats are discarded");
+        end
       end
 
       // memories
@@ -1101,6 +1118,9 @@ module ingest_tb;
     end
     if (held_back_words == 0) begin
       fail("no held-back word was written");
+    end
+    if (discard_idle_checks == 0) begin
+      fail("idle never checked while beats were discarded");
     end
     if (failures == 0) begin
       $display("BENCH PASS");
