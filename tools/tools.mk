@@ -1,0 +1,31 @@
+# SYNTHESIS
+LANES ?= 4
+SYNTH_THREADS ?= 8
+SYNTH_DIR ?= build/occ/synth
+SYNTH_NETLIST ?= $(SYNTH_DIR)/occ.v
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+$(SYNTH_NETLIST): $(RTL_FILES) $(wildcard constraints/*.sdc) tools/synth.tcl
+	@mkdir -p $(SYNTH_DIR)
+	gatesyn tools/synth.tcl $(SYNTH_DIR) $(LANES) $(SYNTH_THREADS) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
+		|| { tail -n 20 $(SYNTH_DIR)/synth.log; exit 1; }
+	@grep -E 'FLOW-04[0-4]|PROOF-001|SDC-00' $(SYNTH_DIR)/synth.log || true
+	@cat $(SYNTH_DIR)/vt.txt
+
+synth: $(SYNTH_NETLIST)
+
+# LAYOUT
+# The layout stages in flow/ are plain OpenROAD Tcl and run under this command.
+PNR_THREADS ?= 8
+PNR ?= laypnr -exit -no_splash -threads $(PNR_THREADS)
+
+# EQUIVALENCE
+EQUIV_NETLIST ?= $(SYNTH_NETLIST)
+EQUIV_DIR ?= build/occ/eqcheck/synth
+EQUIV_BUDGET ?= 3600
+
+eqcheck: $(EQUIV_NETLIST)
+	python3 tools/eqcheck/prove.py --netlist $(EQUIV_NETLIST) --work $(EQUIV_DIR) --lanes $(LANES) \
+		--stages $(SYNTH_DIR)/stages --threads $(SYNTH_THREADS) --budget $(EQUIV_BUDGET) $(RTL_FILES)
+
+.PHONY: synth eqcheck
