@@ -29,3 +29,9 @@ eqcheck: $(EQUIV_NETLIST)
 		--stages $(SYNTH_DIR)/stages --threads $(SYNTH_THREADS) --budget $(EQUIV_BUDGET) $(RTL_FILES)
 
 .PHONY: synth eqcheck
+
+# The stitched netlist of the placed design, proved against the RTL with scan held off.
+equiv-placed: $(RESULTS)/4_2_scan_stitch.v
+	$(MAKE) eqcheck EQUIV_NETLIST=$(RESULTS)/4_2_scan_stitch.v EQUIV_DIR=$(RESULTS)/eqcheck/placed
+
+.PHONY: equiv-placed
