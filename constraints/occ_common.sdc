@@ -61,12 +61,14 @@ set_input_delay {*}$reg_edge -min 0 [get_ports {scan_in[7]}]
 set_output_delay {*}$reg_edge -max 4500 [get_ports {scan_out[7]}]
 set_output_delay {*}$reg_edge -min 0 [get_ports {scan_out[7]}]
 
-# scan_en reaches flops of both clocks, so each delay adds to the other, also when the file is read again.
+# The layout leaves scan_en free so that the shift paths get hold repair in the functional timing too.
+# scan_en only changes while the clocks are stopped between shift and capture, or at the 100 MHz shift
+# clock. Its setup is therefore timed in the shift mode and not against the 1 GHz core clock. Its hold
+# stays timed.
 if {[info exists ::env(SCAN_ENABLE_FREE)] && $::env(SCAN_ENABLE_FREE)} {
-    set_input_delay {*}$core_edge -max 400 -add_delay [get_ports scan_en]
-    set_input_delay {*}$core_edge -min 0 -add_delay [get_ports scan_en]
-    set_input_delay {*}$reg_edge -max 4500 -add_delay [get_ports scan_en]
-    set_input_delay {*}$reg_edge -min 0 -add_delay [get_ports scan_en]
+    set_input_delay {*}$core_edge -max 400 [get_ports scan_en]
+    set_input_delay {*}$core_edge -min 0 [get_ports scan_en]
+    set_false_path -setup -from [get_ports scan_en]
 }
 
 # RESET INPUTS
