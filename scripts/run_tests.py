@@ -28,9 +28,9 @@ STEPS = [
 
 def pytest_counts(text):
     passed = failed = 0
-    summary = re.search(r"=+ (.*) in [0-9.]+s", text)
-    if summary:
-        for count, word in re.findall(r"(\d+) (passed|failed|error|errors)", summary.group(1)):
+    summaries = re.findall(r"^=*\s*(\d+ (?:passed|failed|error).*) in [0-9.]+s", text, re.MULTILINE)
+    if summaries:
+        for count, word in re.findall(r"(\d+) (passed|failed|error|errors)", summaries[-1]):
             if word == "passed":
                 passed += int(count)
             else:
