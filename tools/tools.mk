@@ -31,7 +31,9 @@ eqcheck: $(EQUIV_NETLIST)
 .PHONY: synth eqcheck
 
 # The stitched netlist of the placed design, proved against the RTL with scan held off.
-equiv-placed: $(RESULTS)/4_2_scan_stitch.v
-	$(MAKE) eqcheck EQUIV_NETLIST=$(RESULTS)/4_2_scan_stitch.v EQUIV_DIR=$(RESULTS)/eqcheck/placed
+PLACED_NETLIST ?= build/occ/4_2_scan_stitch.v
+
+equiv-placed: $(PLACED_NETLIST)
+	$(MAKE) eqcheck EQUIV_NETLIST=$(PLACED_NETLIST) EQUIV_DIR=build/occ/eqcheck/placed
 
 .PHONY: equiv-placed
