@@ -56,6 +56,51 @@ pdn: $(RESULTS)/3_pdn.odb
 place-ci: $(RESULTS)/4_2_scan_stitch.odb
 place: $(RESULTS)/5_place.def
 
+# CLOCK TREE
+$(RESULTS)/6_cts.sums: $(RESULTS)/5_place.odb $(SDC_FILES) flow/cts.tcl $(FLOW_COMMON)
+$(RESULTS)/6_cts.odb: $(RESULTS)/6_cts.sums
+	$(call run_stage,cts,6_cts)
+
+# ROUTING
+$(RESULTS)/8_route.sums: $(RESULTS)/6_cts.odb $(SDC_FILES) flow/route.tcl $(FLOW_COMMON)
+$(RESULTS)/7_grt.odb $(RESULTS)/8_route.odb &: $(RESULTS)/8_route.sums
+	$(call run_stage,route,8_route)
+
+# FINISH
+FINAL_FILES := $(addprefix $(RESULTS)/,9_final.odb final.def final.v final.sdc final.spef)
+
+$(RESULTS)/9_final.sums: $(RESULTS)/8_route.odb $(SDC_FILES) flow/finish.tcl $(FLOW_COMMON)
+$(FINAL_FILES) &: $(RESULTS)/9_final.sums
+	$(call run_stage,finish,9_final)
+
+# GDS
+PYTHON_EXE ?= python3
+
+$(RESULTS)/final_gds.sums: $(RESULTS)/final.def flow/gds.py
+$(RESULTS)/final.gds: $(RESULTS)/final_gds.sums
+	@mkdir -p $(LOGS)
+	$(PYTHON_EXE) flow/gds.py --def $(RESULTS)/final.def --top $(DESIGN) --out $@ > $(LOGS)/gds.log 2>&1 \
+		|| { tail -n 30 $(LOGS)/gds.log; exit 1; }
+
+# HAND-OFF VIEWS
+VIEWS := $(RESULTS)/views
+VIEW_SCENES := ss ff
+VIEW_FILES := $(addprefix $(VIEWS)/$(DESIGN),.lef .v .spef .sdc $(foreach scene,$(VIEW_SCENES),_$(scene).lib))
+
+$(RESULTS)/views.sums: $(RESULTS)/9_final.odb $(RESULTS)/final.spef $(SDC_FILES) flow/views.tcl $(FLOW_COMMON)
+$(VIEW_FILES) &: $(RESULTS)/views.sums
+	$(if $(PNR),,$(error tools/tools.mk defines no place-and-route command (PNR)))
+	@mkdir -p $(LOGS)
+	for scene in $(VIEW_SCENES); do \
+		VIEW_SCENE=$$scene $(FLOW_ENV) $(PNR) flow/views.tcl > $(LOGS)/views_$$scene.log 2>&1 \
+			|| { tail -n 30 $(LOGS)/views_$$scene.log; exit 1; }; \
+	done
+
+cts: $(RESULTS)/6_cts.odb
+route: $(RESULTS)/8_route.odb
+final: $(RESULTS)/final.def $(RESULTS)/final.gds
+views: $(VIEW_FILES)
+
 # PICTURE
 $(REPORTS)/5_place.png: $(RESULTS)/5_place.def flow/picture.tcl flow/settings.tcl
 	@mkdir -p $(REPORTS)
@@ -65,6 +110,15 @@ $(REPORTS)/5_place.png: $(RESULTS)/5_place.def flow/picture.tcl flow/settings.tc
 	@test -s $@
 
 picture: $(REPORTS)/5_place.png
+
+$(REPORTS)/final.png: $(RESULTS)/final.def flow/picture.tcl flow/settings.tcl
+	@mkdir -p $(REPORTS)
+	QT_QPA_PLATFORM=offscreen $(FLOW_ENV) PICTURE_DEF=$< PICTURE_PNG=$@ \
+		$(OPENROAD) -no_splash -exit flow/picture.tcl > $(LOGS)/picture_final.log 2>&1 \
+		|| { tail -n 30 $(LOGS)/picture_final.log; exit 1; }
+	@test -s $@
+
+picture-final: $(REPORTS)/final.png
 
 # CHECKS
 check-floorplan: $(RESULTS)/2_2_scan_swap.def $(RESULTS)/5_place.def
@@ -77,8 +131,13 @@ signoff-function:
 signoff-early: $(RESULTS)/5_place.def
 	signoff run signoff/$(DESIGN).toml -j 8 --early $(RESULTS)/5_place.def --out build/signoff/early
 
+signoff: final $(SYNTH_NETLIST)
+	signoff run signoff/$(DESIGN).toml -j 8 --out build/signoff/$(DESIGN)
+
 test:
 	python3 scripts/run_tests.py
 
 .PHONY: all FORCE floorplan pdn place-ci place picture check-floorplan signoff-function \
 	signoff-early test
+
+.PHONY: cts route final views picture-final signoff

@@ -81,3 +81,42 @@ set scan_enable_port scan_en
 set scan_asynchronous_inputs {rst_core_n rst_reg_n}
 set scan_buffer_cell BUFx2_ASAP7_75t_R
 set scan_inverter_cell INVx2_ASAP7_75t_R
+
+# TIMING CORNERS
+# From the clock tree on, each stage times the slow and the fast corner in
+# one session. A fast library is named like its slow one with FF for SS, and
+# the SRAM macros have one view that serves both.
+set slow_scene ss
+set fast_scene ff
+set fast_library_map {_SS_ _FF_}
+
+# CLOCK TREE
+set clock_wire_layer M5
+set clock_trunk_cell BUFx16f_ASAP7_75t_L
+set clock_root_cell BUFx12_ASAP7_75t_L
+set clock_tree_cells {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_max_skew 30
+set clock_gate_pattern ICG*
+
+# TIMING REPAIR
+set repair_setup_margin 10
+# Extracted hold at the fast corner came out up to 9 ps below the global-route
+# estimate on port paths, so the repair keeps 10 ps in hand.
+set repair_hold_margin 10
+# Extracted slews came out up to 5% over the global-route estimate.
+set repair_slew_margin 10
+set repair_cap_margin 10
+set slvt_cell_pattern *_ASAP7_75t_SL
+set slvt_share_limit 0.28
+set physical_cell_patterns {TAPCELL* FILLER* DECAP*}
+
+# ROUTING
+set route_layer_adjustment 0.25
+set route_setup_limit -50
+set route_end_iteration 64
+
+# FINISH
+# Each threshold flavor has its own implant, so a gap takes fill of the
+# flavor beside it.
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+set extraction_rules $platform_dir/rcx_patterns.rules
