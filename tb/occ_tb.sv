@@ -115,6 +115,7 @@ module occ_tb;
   // SOURCE
   int source_valid_percent = 100;
   bit source_hold_frame_start = 1'b0;
+  bit source_hold_last = 1'b0;
   bit source_junk = 1'b0;
   bit random_axis_inputs = 1'b0;
   bit source_presenting = 1'b0;
@@ -138,7 +139,8 @@ module occ_tb;
         source_presenting_frame_start = 1'b0;
       end
       if (!source_presenting && source_queue.size() > 0 && random_percent(STREAM_SOURCE, source_valid_percent)) begin
-        if (!(source_queue[0].tuser && (source_hold_frame_start || register_configuration_busy))) begin
+        if (!(source_queue[0].tuser && (source_hold_frame_start || register_configuration_busy))
+            && !(source_queue[0].tlast && source_hold_last)) begin
           source_presenting = 1'b1;
           source_presenting_frame_start = source_queue[0].tuser;
         end
@@ -174,6 +176,8 @@ module occ_tb;
   output_beat_t stalled_beat;
   int quiet_cycles = 0;
   int tile_end_cycles [$];
+  int tile_start_cycles [$];
+  bit output_in_tile = 1'b0;
   bit capture_enabled = 1'b0;
   output_beat_t captured_beats [$];
 
@@ -219,6 +223,8 @@ module occ_tb;
       if (output_transfer) begin
         check_output_beat(output_beat);
         if (capture_enabled) captured_beats.push_back(output_beat);
+        if (!output_in_tile) tile_start_cycles.push_back(core_cycle);
+        output_in_tile = m_axis_tlast !== 1'b1;
         if (m_axis_tlast === 1'b1) tile_end_cycles.push_back(core_cycle);
       end
 
@@ -236,7 +242,10 @@ module occ_tb;
       end
     end
 
-    if (core_low_edges == 4) core_reset();
+    if (core_low_edges == 4) begin
+      core_reset();
+      output_in_tile = 1'b0;
+    end
     output_stalled = m_axis_tvalid === 1'b1 && m_axis_tready !== 1'b1;
     stalled_beat = output_beat;
     core_reset_event = 1'b0;
@@ -331,6 +340,7 @@ module occ_tb;
   task automatic reset_all();
     source_queue.delete();
     source_hold_frame_start = 1'b0;
+    source_hold_last = 1'b0;
     random_axis_inputs = 1'b0;
     wait_core_fraction();
     both_resets_pulse(8.0 * core_period_ns, 5.0 * register_period_ns);
@@ -730,6 +740,9 @@ module occ_tb;
 
   task automatic test_backpressure();
     configuration_t configuration;
+    int count;
+    int period;
+    int drain;
     source_junk = 1'b1;
     source_valid_percent = 70;
     sink_ready_percent = 50;
@@ -754,6 +767,35 @@ module occ_tb;
     if (source_queue.size() == 0) report_error("source drained with no output taken");
     sink_ready_percent = 100;
     wait_for_drain(100000);
+
+    // tile period with a slow sink
+    // A sink that takes one beat in twelve drains a tile in about 400 cycles, far less than a
+    // four-pass relaxation, so the ingest must not wait for the output and the period stays at
+    // the relaxation time.
+    configuration = plain_configuration(6, 32, 4);
+    apply_configuration(configuration, 1'b1);
+    sink_ready_percent = 8;
+    tile_start_cycles.delete();
+    tile_end_cycles.delete();
+    queue_frame(configuration, STYLE_SCENE);
+    wait_for_drain(100000);
+    sink_ready_percent = 100;
+    count = tile_end_cycles.size();
+    if (count != 12) begin
+      report_error($sformatf("slow sink run gave %0d tiles, expected 12", count));
+    end else begin
+      period = (tile_end_cycles[count - 1] - tile_end_cycles[2]) / (count - 3);
+      drain = 0;
+      for (int tile = 2; tile < count; tile++) drain += tile_end_cycles[tile] - tile_start_cycles[tile];
+      drain /= count - 2;
+      $display("slow sink: %0d cycles per tile, %0d cycles to drain a tile", period, drain);
+      if (period * lanes > 1100 * 4) begin
+        report_error($sformatf("slow sink: %0d cycles per tile at %0d lanes, limit 1100 at 4 lanes", period, lanes));
+      end
+      if (drain < 150 || drain >= period) begin
+        report_error($sformatf("slow sink: a tile drains in %0d cycles, outside the range that this check needs", drain));
+      end
+    end
   endtask
 
   task automatic test_framing();
@@ -883,6 +925,13 @@ module occ_tb;
     source_hold_frame_start = 1'b0;
     wait_for_drain(200000);
     check_register(ADDRESS_COMMIT);
+
+    // a new penalty table at every frame, each tile relaxing as soon as it is loaded
+    for (int frame = 0; frame < 8; frame++) begin
+      light = random_configuration(1, 16, 1);
+      light.frame = {5'd0, 11'(frame % 2 == 0 ? 16 : 5), 10'd0, 6'd1};
+      run_frames(light, STYLE_RANDOM, 1);
+    end
   endtask
 
   task automatic restore_configuration(input configuration_t configuration);
@@ -995,6 +1044,7 @@ module occ_tb;
     configuration_t configuration;
     logic [31:0] value;
     bit completed;
+    int quiet_output_cycles;
 
     // random start state
     rst_core_n = 1'b1;
@@ -1080,6 +1130,46 @@ module occ_tb;
       queue_frame(configuration, STYLE_SCENE);
     end
     wait_for_drain(200000);
+
+    // core reset at each cycle of a short tile's relaxation, with no input after it
+    for (int position = 0; position < 180; position++) begin
+      configuration = plain_configuration(1, 5, 1);
+      write_register(ADDRESS_FRAME, configuration.frame);
+      write_register(ADDRESS_RELAX, configuration.relax);
+      write_register(ADDRESS_COMMIT, 32'h1);
+      queue_frame(configuration, STYLE_RANDOM);
+      while (source_queue.size() > 0) @(posedge clk_core);
+      repeat (position) @(posedge clk_core);
+      wait_core_fraction();
+      core_reset_pulse(minimum_core_reset_ns());
+      quiet_output_cycles = 0;
+      repeat (position == 179 ? 5000 : 300) begin
+        @(posedge clk_core);
+        if (m_axis_tvalid === 1'b1) quiet_output_cycles++;
+      end
+      if (quiet_output_cycles != 0) begin
+        report_error($sformatf("m_axis_tvalid high in %0d cycles with no input after a core reset %0d cycles into relaxation",
+                               quiet_output_cycles, position));
+      end
+    end
+
+    // scan mode passes the raw core reset to the ports at once
+    @(posedge clk_core);
+    #(core_period_ns * 0.1);
+    scan_mode = 1'b1;
+    #(core_period_ns * 0.1);
+    if (s_axis_tready !== 1'b1) report_error("s_axis_tready low in an idle block");
+    fork
+      core_reset_pulse(minimum_core_reset_ns());
+      begin
+        #(core_period_ns * 0.1);
+        if (s_axis_tready !== 1'b0) report_error("s_axis_tready still high after rst_core_n fell in scan mode");
+      end
+    join
+    scan_mode = 1'b0;
+    wait_core_fraction();
+    core_reset_pulse(minimum_core_reset_ns());
+    run_frames(plain_configuration(1, 5, 1), STYLE_SCENE, 1);
   endtask
 
   task automatic test_directed();
@@ -1108,6 +1198,33 @@ module occ_tb;
     wait_for_drain(50000);
     run_frames(plain_configuration(3, 16, 4), STYLE_SCENE, 1);
     run_frames(plain_configuration(1, 1, 3), STYLE_SCENE, 1);
+
+    // IDLE while a tile closes
+    // The block is drained before each tile, and the last beat is released at a swept offset from
+    // the STATUS read, so that the read lands in each cycle around the tile's hand-over.
+    apply_configuration(plain_configuration(1, 1, 1), 1'b1);
+    for (int offset = 0; offset < 32; offset++) begin
+      configuration = plain_configuration(1, offset % 2 == 0 ? 1 : 3, 1);
+      write_register(ADDRESS_FRAME, configuration.frame);
+      write_register(ADDRESS_COMMIT, 32'h1);
+      source_hold_last = 1'b1;
+      queue_frame(configuration, STYLE_RANDOM);
+      while (source_queue.size() > 1 || source_presenting) @(posedge clk_core);
+      @(posedge clk_reg);
+      #(register_period_ns * 0.1);
+      fork
+        read_register(ADDRESS_STATUS, value);
+        begin
+          repeat (offset) @(posedge clk_core);
+          source_hold_last = 1'b0;
+        end
+      join
+      if (value[1] !== 1'b0) begin
+        report_error($sformatf("STATUS.IDLE read 1 with a tile in the block (last beat released %0d cycles into the read)",
+                               offset));
+      end
+      wait_for_drain(20000);
+    end
 
     // row 0 against the tile above with data terms near the top of their range
     curve = '0;
@@ -1144,6 +1261,15 @@ module occ_tb;
           report_error($sformatf("row 0 case beat %0d: %h", index, captured_beats[index].data));
         end
       end
+    end
+
+    // costs above 4,095, with every weight at 63 and penalties near 15
+    for (int frame = 0; frame < 2; frame++) begin
+      curve = {4{32'h3F3F_3F3F}};
+      for (int entry = 0; entry < 16; entry++) begin
+        penalty[entry / 8][4 * (entry % 8) +: 4] = 4'(random_range(STREAM_TEST, frame == 0 ? 15 : 12, 15));
+      end
+      run_frames(make_configuration(1, 32, 2, 0, curve, penalty), STYLE_RANDOM, 1);
     end
 
     // heavy ties
