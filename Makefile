@@ -1,5 +1,6 @@
 include tools/tools.mk
 include flow/occ.mk
+include flow/own_checks.mk
 
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
@@ -126,7 +127,7 @@ check-floorplan: $(RESULTS)/2_2_scan_swap.def $(RESULTS)/5_place.def
 		--start $(RESULTS)/2_2_scan_swap.def $(RESULTS)/5_place.def
 
 signoff-function:
-	signoff run signoff/$(DESIGN).toml -j 8 --only lock,design,bench,mutants --out build/signoff/function
+	signoff run signoff/$(DESIGN).toml -j 8 --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 signoff-early: $(RESULTS)/5_place.def
 	signoff run signoff/$(DESIGN).toml -j 8 --early $(RESULTS)/5_place.def --out build/signoff/early

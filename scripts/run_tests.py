@@ -18,7 +18,7 @@ STEPS = [
     ("unit bench regs", ["bash", "tests/unit/run_regs.sh"], "exit"),
     ("unit bench top smoke", ["bash", "tests/unit/run_top_smoke.sh"], "exit"),
     ("top bench in four states", ["bash", "tests/run_bench.sh"], "exit"),
-    ("sign-off lock, design, bench, mutants", ["make", "signoff-function"], "exit"),
+    ("sign-off lock, design, bench, coverage, mutants", ["make", "signoff-function"], "exit"),
     ("flow through global placement", ["make", "place-ci"], "exit"),
     ("equivalence of the placed netlist", ["make", "equiv-placed"], "exit"),
     ("sign-off early checks on the placed layout", ["make", "signoff-early"], "exit"),

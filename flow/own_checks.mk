@@ -1,0 +1,16 @@
+# OWN CHECKS
+# The checks read the finished layout as it stands and fail on a missing file,
+# so that this target never starts a layout run of its own.
+OWN_CHECKS_DIR ?= $(RESULTS)/own_checks
+OWN_CHECKS_JOBS ?= 4
+STA ?= sta -no_splash -exit
+SIMULATION_MODELS := tb/cells/ICGx2_ASAP7_75t_L.v tb/macros/fakeram_256x64.v tb/macros/fakeram7_2048x39.v \
+	tb/macros/fakeregfile_64x64.v
+
+own-checks:
+	python3 scripts/own_checks/run_all.py --out $(OWN_CHECKS_DIR) --jobs $(OWN_CHECKS_JOBS) \
+		--settings flow/settings.tcl --sdc $(SDC_FILE) --netlist $(RESULTS)/final.v \
+		--spef $(RESULTS)/final.spef --layout $(RESULTS)/final.def --floorplan $(RESULTS)/2_2_scan_swap.def \
+		--chains $(REPORTS)/scan_chains.rpt --sta "$(STA)" $(addprefix --model ,$(SIMULATION_MODELS))
+
+.PHONY: own-checks
