@@ -430,17 +430,20 @@ module occ_ingest #(
   end
 
   // Above labels per tile buffer
+  // The first tile row of a frame stores label 0, so that the register never holds an unread SRAM word.
   logic above_label_write;
+  logic [1:0] above_label;
 
-  assign above_label_write = stage2_valid && stage2_row == 4'd0 && !stage2_up_zero;
+  assign above_label_write = stage2_valid && stage2_row == 4'd0;
+  assign above_label = stage2_up_zero ? 2'd0 : stage2_above_label;
 
   always_ff @(posedge datapath_clock) begin
     for (int column = 0; column < 64; column++) begin
       if (above_label_write && stage2_column == 6'(column) && !tile_buffer) begin
-        above_labels_0[2*column +: 2] <= stage2_above_label;
+        above_labels_0[2*column +: 2] <= above_label;
       end
       if (above_label_write && stage2_column == 6'(column) && tile_buffer) begin
-        above_labels_1[2*column +: 2] <= stage2_above_label;
+        above_labels_1[2*column +: 2] <= above_label;
       end
     end
   end

@@ -108,11 +108,20 @@ module occ_output
     end
   end
 
+  // The flags are reset so that TLAST and TUSER are known while TVALID is low.
+  always_ff @(posedge stream_clock) begin
+    if (!reset_n) begin
+      head_last <= 1'b0;
+      head_user <= 1'b0;
+    end else if (advance) begin
+      head_last <= tail_valid ? tail_last : in_flight_last;
+      head_user <= tail_valid ? tail_user : in_flight_user;
+    end
+  end
+
   always_ff @(posedge stream_clock) begin
     if (advance) begin
       head_data <= tail_valid ? tail_data : read_data;
-      head_last <= tail_valid ? tail_last : in_flight_last;
-      head_user <= tail_valid ? tail_user : in_flight_user;
     end
     if (in_flight) begin
       tail_data <= read_data;
