@@ -82,7 +82,7 @@ module occ_output
 
   always_ff @(posedge stream_clock) begin
     in_flight_last <= last_word;
-    in_flight_user <= word == '0 && tile_frame_first;
+    in_flight_user <= issue && word == '0 && tile_frame_first;
   end
 
   // SKID BUFFER
