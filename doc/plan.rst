@@ -7,7 +7,7 @@ For every 4x4 block of a frame it decides whether the block is visible in both f
 The motion estimator supplies four 10-bit match errors and a forward and a backward motion vector per block.
 We turn the vector differences between neighbours into edge weights, relax the labels of a tile of 64 by 16 blocks with a few raster-order passes, and stream the final labels to the interpolator.
 
-The block is one flat ASAP7 design with one functional clock of 1.0 GHz, eleven SRAMs and about 50,000 cells (estimate).
+The block is one flat ASAP7 design with one functional clock of 1.0 GHz, eleven SRAMs and about 49,000 cells (48,915 at synthesis).
 Ports, beat formats, registers and the outcome of requests that meet on one resource are given in *Cerveteri-OCC ports and registers*.
 Numbers marked as estimates come from the first plan and are replaced as synthesis and layout runs give them.
 
@@ -212,16 +212,18 @@ With a carry-in of 1 the node takes the right input on a tie, and the AND at the
    * - Root
      - Previous label is the winner of the 2 against 3 node
 
-The previous label is taken from its fixed tap of the row register, and the enable is one static register bit.
-We estimated the change at about 350 cells for four lanes (estimate), against the 500 that the ECO may add or move.
-A trial ECO on the base database before netlist freeze counts them.
+The enable is one static register bit.
+The block's own old label sits in the row register only in the cycle of its cost-bank read, seven to eight cycles before the argmin stages, so the ECO carries it down a 2-bit delay line in each lane.
+The base node already builds its less-than with a majority gate at the lowest bit, so the ECO only drives the carry-in.
+A trial on the base netlist counted 275 cells (59 of them flops) against the 500 that the ECO may add or move, and the edited netlist was proved equal to the patched RTL (run record *Trial of the tie-break ECO*).
+The ECO must therefore be an edit of the frozen netlist and database: synthesizing the patched RTL afresh moves about 10,000 cells.
 
 Throughput
 ==========
 
 A pass takes 16 * 64 / LANES cycles (256 at four lanes).
 Passes follow back to back, because a pass's first row needs only the previous pass's second row.
-A tile of P passes then takes P * 16 * 64 / LANES cycles plus LANES plus the pipeline depth, which at four lanes and four passes is about 1,060 cycles (estimate).
+A tile of P passes then takes P * 16 * 64 / LANES cycles plus LANES plus the pipeline depth, which at four lanes and four passes is 1,040 cycles, as the testbench's workload run measures (``FIGURE tile_cycles``).
 The ingest of the next tile (1,024 beats) runs underneath, so at four lanes and fewer than four passes the input rate sets the tile time.
 
 8K at 120 frames/s is 1,920 x 1,080 blocks, 2,073,600 blocks per frame and 0.25 G blocks/s.
@@ -402,17 +404,19 @@ The core is sized from the cells and macros at 52% utilization, counted as (cell
    * - Quantity
      - Value
    * - Standard cells
-     - 6,000 um2 for 50,000 cells, 0.12 um2 a cell (estimate)
+     - 7,897 um2 for 48,915 cells, with every flop counted at the size of its scan twin (synthesis of commit 53cc408)
    * - Core area
-     - (6,000 + 9,473) / 0.52 = 29,760 um2 (estimate)
+     - (7,897 + 9,473) / 0.52 = 33,404 um2
    * - Core outline, 2:1
-     - width sqrt(29,760 / 2) = 122 um, height 244 um (estimate)
+     - width sqrt(33,404 / 2) = 129.2 um, rounded to the site grid: 129.33 x 258.66 um
+   * - Die outline
+     - 133.65 x 262.98 um (35,147 um2), with a 2.16 um margin on every side
    * - Macro share of the core
-     - 32%
-   * - Cell density outside the macros
-     - 6,000 / 20,290 = 30% (estimate)
+     - 28%
+   * - Starting utilization
+     - 51.95% (floorplan check of the final build)
 
-The outline is recomputed from the cell area of the first synthesis with the same formula and then frozen.
+The outline was computed from the first synthesis of the complete RTL with this formula and is frozen.
 It stands taller than wide because the 2048x39 is 166.6 um tall.
 The fakerams have all signal pins on their left edge in M4, and their supply stripes run horizontally in M4.
 Rotating them would turn those stripes parallel to our M5 straps, so the macros are not rotated, and we use R0 and MY to face their pins west or east.
@@ -424,15 +428,18 @@ We place from the data flow:
 
 * West: the 2048x39 flush with the core edge in the upper part, in MY so that its pins face east.
   The ``s_axis_*`` pins sit on the west edge below it, with the ingest logic and the previous-row store beside them.
-* Centre: the cost banks in four rows, one per lane.
-  Bank k (MY, pins east) and bank k+4 (R0, pins west) face each other across a channel that holds lane k.
+* Centre: the cost banks in four rows, one per lane, in two columns.
+  Bank k (MY, pins east) in the west column and bank k+4 (R0, pins west) in the east column face each other across the lane channel, 55 um wide, and lane k sits between them.
   The lane rows are stacked in lane order so that each lane's labels reach the next lane's row.
-* East: the label plane with its pins facing the lanes, then the output logic and the ``m_axis_*`` pins.
+* East: the east bank column flush with the core edge, and the label plane under it, also flush east, with its pins facing the lanes.
+  The output logic and the ``m_axis_*`` pins sit beside it.
 * South: the register block above the register port, ``clk_reg``, reset and scan pins.
   The ``clk_core`` pin is at the south-west corner.
 
-Across the core the macros take about 62 um of the 122 um width (20.3 for the 2048x39, 33.4 for a bank pair, 8.4 for the label plane), which leaves about 60 um for the lane channel, the ingest and the output logic.
-The four bank rows take 168 um of the 244 um height and leave about 76 um for the register block and the clock entry in the south.
+The plan first put the label plane east of the banks at lane height, which would have left a lane channel of only about 20 um.
+Under the east bank column it costs the label words a longer wire and leaves the lanes their 55 um.
+The four bank rows take about 180 um of the 259 um height and leave about 77 um in the south, where the placer puts the register block, the output and part of the lower lanes.
+
 The fakeram views ask for 50 ps of hold on each input, so a halo on each macro's pin edge leaves room for about five hold buffers per input pin.
 
 Pins
@@ -469,8 +476,8 @@ Clock tree
 ----------
 
 ``clk_core`` enters at the south-west corner next to the chip's clock generator, far from the lanes.
-A trunk runs from the pin to the centre of the lane rows and feeds a balanced tree.
-The path from the pin to the farthest leaf is about 380 um (122 + 244 um of core plus detours).
+A trunk runs from the pin to one buffer at the centroid of the six clock gates, at the foot of the lane rows, and feeds a balanced tree.
+The path from the pin to the farthest leaf is about 390 um (129 + 259 um of core plus detours).
 
 .. list-table::
    :header-rows: 1
@@ -485,8 +492,11 @@ The path from the pin to the farthest leaf is about 380 um (122 + 244 um of core
    * - Insertion, RVT buffers
      - About 370 ps (estimate)
      - 350 ps
-   * - Skew
-     - Measured after the tree
+   * - Insertion at SS with 5% OCV, built tree
+     - 292 ps at most (own clock script, commit d90d62b)
+     - 350 ps
+   * - Skew at SS, built tree
+     - 53 ps at most (own clock script, commit d90d62b)
      - 80 ps
 
 The tree is built from LVT buffers because RVT would miss the insertion limit, and LVT leaves about 65 ps of margin.
@@ -518,11 +528,14 @@ The macros are reached by M5 straps over their M4 supply stripes.
      - 3.0
      - Specification
    * - Logic and clock tree
-     - 30.0
-     - Budget until the workload run gives it
+     - 27.9
+     - Workload run, sign-off of commit d90d62b
+   * - SRAMs as the sign-off tool counts them
+     - 62.5
+     - The figures above plus the SRAM views' own internal power
    * - Total
-     - 56.0
-     - About 80 mA at 0.7 V
+     - 90.4
+     - About 130 mA at 0.7 V
 
 The specification allows a static drop of 3% per rail, and the drops of the block and the level above add.
 We share it as follows.
@@ -535,14 +548,15 @@ We share it as follows.
      - Share
      - At 0.7 V
    * - Block grid, from its M9 straps to the cells and macros
-     - 1.0%
-     - 7 mV
+     - 2.5%
+     - 17.5 mV
    * - SoC grid and bumps, down to the block's M9 straps
-     - 2.0%
-     - 14 mV
+     - 0.5%
+     - 3.5 mV
 
 The block's part is measured by sign-off at the workload's power with the macro figures above, fed at the block's M9 straps.
-The larger share goes to the level above because its drop grows with the distance between bumps, which the block cannot influence.
+It read 2.26% (15.8 mV), so the block keeps a little margin within its share.
+The SoC must hold its own drop to the block's straps to 0.5%, which means bumps directly over the block or a wide M9 joint along its edge.
 
 Implementation
 ==============

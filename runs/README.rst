@@ -1,0 +1,81 @@
+Runs
+====
+
+Each row is one run that decided something. WNS and TNS are setup at the SS corner, hold is the worst of SS and FF, and area is the standard-cell area with the utilization of the core (cells and macros).
+Overflow is global-route overflow and DRC the router's markers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Record
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area
+   * - Synthesis, LANES 4 and 2
+     - `synth_lanes.rst <synth_lanes.rst>`_
+     - synthesis
+     - -5 (estimate)
+     - -
+     - -
+     - -
+     - -
+     - 7,057 um2 (LANES 4)
+   * - Placement, free ``scan_en`` with both budgets
+     - `place_scan_enable.rst <place_scan_enable.rst>`_
+     - placement
+     - -3,905
+     - -44.4
+     - -
+     - -
+     - -
+     - 53%
+   * - Placement, ``scan_en`` held
+     - `place_scan_enable.rst <place_scan_enable.rst>`_
+     - placement
+     - 0 (+81.3)
+     - 0
+     - -
+     - -
+     - -
+     - 17,592 um2, 53%
+   * - First mutant run
+     - `mutants_first.rst <mutants_first.rst>`_
+     - RTL
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - ECO trial
+     - `eco_trial.rst <eco_trial.rst>`_
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - +275 cells
+   * - Sign-off run 1
+     - `route_first.rst <route_first.rst>`_
+     - sign-off
+     - +94.4
+     - 0
+     - +0.13
+     - 0
+     - 0
+     - 54%
+   * - Sign-off run 4
+     - `route_first.rst <route_first.rst>`_
+     - sign-off
+     - +102.5
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 17,924 um2, 54%
