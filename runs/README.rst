@@ -79,3 +79,25 @@ Overflow is global-route overflow and DRC the router's markers.
      - 0
      - 0
      - 17,924 um2, 54%
+   * - Whole sign-off, first pass
+     - `signoff_first_pass.rst <signoff_first_pass.rst>`_
+     - sign-off (SIGNOFF PASS, own reset check failed)
+     - +102.5
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 8,319 um2, 53.6%
+   * - Whole sign-off after the reset fixes
+     - `signoff_final.rst <signoff_final.rst>`_
+     - sign-off (SIGNOFF PASS, own checks pass)
+     - +75.7
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 8,243 um2, 53.4%
+
+``signoff.csv`` holds the figures of the last run, written by ``signoff run --record``, and the sign-off command compares later runs with it.
+``layout.png`` is the routed layout of that run, drawn by ``make picture-final`` and reduced with ImageMagick (``convert final.png -resize 260x -colors 64``).
+
