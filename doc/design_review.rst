@@ -32,12 +32,12 @@ Test references name the testbench runs (``+test=...``), the unit benches in ``t
      - High
      - A core reset at beat 300 of a tile while the estimator goes on from beat 301. Framing by beat count never realigns, and every later frame is wrong. A misplaced TLAST or TUSER does the same.
      - A TUSER beat always starts a new frame at tile 0, row 0, and drops a cut tile. After a core reset or a framing error the ingest discards beats until a TUSER beat.
-     - ``+test=core_reset`` (reset mid tile, source resuming mid frame), ``+test=framing`` (early, late and missing TLAST and TUSER, later frames checked)
+     - ``+test=reset_traffic`` (reset mid tile, source resuming mid frame), ``+test=framing`` (early, late and missing TLAST and TUSER, later frames checked)
    * - R4
      - Medium
      - 8K is 1,080 block rows, 67.5 tile rows. A 512-beat bottom tile was merged with the next 512 beats, and the next TUSER landed mid tile.
      - Frame height register in block rows. The last tile row holds the remaining rows, and rows past the height are not loaded, used or output.
-     - ``+test=short_last_row`` (height 24, output beats per tile), ``tests/test_model.py`` (8K geometry), ``tests/unit/ingest_tb``
+     - ``+test=short_rows`` (height 24, output beats per tile), ``tests/test_model.py`` (8K geometry), ``tests/unit/ingest_tb``
    * - R5
      - High
      - Row 0 folded the tile-above term into the data terms with min(1023, ...). With D = {1000, 1010, 1023, 1023}, up weight 4, above label 2 and P[0..3][2] = {10, 5, 2, 2} the true costs {1040, 1030, 1031, 1031} give label 1, and the clipped ones a four-way tie and label 0.
@@ -47,12 +47,12 @@ Test references name the testbench runs (``+test=...``), the unit benches in ``t
      - High
      - ``rst_core_n`` falls in mid-cycle with ``s_axis_tvalid`` and ``s_axis_tready`` high. The ready flop, reset synchronously, still accepts one beat, which the reset then drops. Under output back-pressure the output clock gate is closed, so ``m_axis_tvalid`` stays high through the whole reset.
      - Ready, valid and acknowledge are forced low by the synchronized reset (see S1), and every clock gate's enable is forced on during reset.
-     - ``+test=core_reset`` (under output back-pressure), ``+test=reset_min``, four-state reset run in ``runs/``
+     - ``+test=reset_traffic`` (under output back-pressure), ``+test=reset_min``, four-state reset run in ``runs/``
    * - R7
      - Medium
      - A core reset in the two ``clk_reg`` cycles after the core raised the read acknowledge clears the read-data hold, and ``reg_ack`` may still rise with reset data, depending on the clocks' phase.
      - The core side of the handshake is reset by ``rst_reg_n`` synchronized into ``clk_core``, and the core performs an access only while out of both resets.
-     - ``tests/unit/regs_tb`` (core reset in each ``clk_reg`` cycle of a read and a write, register-port reset in each phase), ``+test=reg_reset``, ``+test=core_reset``
+     - ``tests/unit/regs_tb`` (core reset in each ``clk_reg`` cycle of a read and a write, register-port reset in each phase), ``+test=reset_traffic``
    * - R8
      - Medium
      - ECO on, previous label 3, costs {5, 9, 5, 8}. The root ties 5 against 5 and "prefer the side holding the previous label" gives 2, where the rule gives 0. The enable also needed three flops under per-frame sampling, and the block's old label was not present at the argmin.
@@ -62,12 +62,12 @@ Test references name the testbench runs (``+test=...``), the unit benches in ``t
      - High
      - Resets asserted asynchronously into running logic. ``rst_core_n`` falls just before a ``clk_core`` edge and reaches some flops before the edge and others after it, so a state machine is half reset for a cycle. ``s_axis_tready`` falls in mid-cycle at the estimator's register.
      - Each synchronizer synchronizes assertion as well as release, and its one output resets the flops and gates the ports. A transfer in the 2 to 3 cycles before it asserts belongs to the dropped traffic. The minimum lengths grow to 4 cycles of every clock that the reset feeds.
-     - ``+test=reset_min`` (minimum length, alone and together, random start state, each cycle of a register transfer), ``+test=core_reset``, ``+test=reg_reset``, ``tests/unit/regs_tb``
+     - ``+test=reset_min`` (minimum length, alone and together, random start state, each cycle of a register transfer), ``+test=reset_traffic``, ``tests/unit/regs_tb``
    * - S2
      - High
      - The ECO used equality outputs of the compare-select nodes that the base never reads. Synthesis removes them (192 nodes, 16 argmins of three nodes in each of four lanes, about 576 cells), so the ECO would have to restore them and exceed its 500 cells.
      - Nodes keep only a less-than. The ECO feeds the tie preference in as a carry-in at the lowest bit of the less-than, where an AND becomes a majority gate.
-     - Trial ECO record in ``runs/`` (cell count against 500), ECO revision ``+test=directed``, ``tests/unit/relax_tb``
+     - run record *Trial of the tie-break ECO* (275 cells against 500), ECO revision ``+test=directed``, ``tests/unit/relax_tb``
    * - S3
      - Medium
      - Software writes PENALTY0, and the estimator starts a frame before PENALTY1 is written. The whole frame runs with half of the new table.
@@ -86,4 +86,4 @@ Test references name the testbench runs (``+test=...``), the unit benches in ``t
 
 One budget was close but not shown to fail.
 The clock path from the south-west corner to the farthest leaf is about 380 um, about 285 ps with LVT buffers and 370 ps with RVT against the 350 ps limit.
-The tree is built of LVT buffers, and the insertion and skew check in ``runs/`` covers it at all corners.
+The tree is built of LVT buffers, and the project's clock script measured at most 292 ps of insertion and 53 ps of skew at SS (run record *Whole sign-off after the reset fixes*).
