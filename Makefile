@@ -132,8 +132,12 @@ signoff-function:
 signoff-early: $(RESULTS)/5_place.def
 	signoff run signoff/$(DESIGN).toml -j 8 --early $(RESULTS)/5_place.def --out build/signoff/early
 
-signoff: final $(SYNTH_NETLIST)
-	signoff run signoff/$(DESIGN).toml -j 8 --out build/signoff/$(DESIGN)
+# The own checks run even when the sign-off command fails, and either failure fails the target.
+signoff: final views picture-final $(SYNTH_NETLIST)
+	status=0; \
+	signoff run signoff/$(DESIGN).toml -j 8 --out build/signoff/$(DESIGN) || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
 
 test:
 	python3 scripts/run_tests.py
