@@ -133,10 +133,12 @@ signoff-early: $(RESULTS)/5_place.def
 	signoff run signoff/$(DESIGN).toml -j 8 --early $(RESULTS)/5_place.def --out build/signoff/early
 
 # The own checks run even when the sign-off command fails, and either failure fails the target.
-signoff: final views picture-final $(SYNTH_NETLIST)
+signoff: final views picture-final $(SYNTH_NETLIST) eco eco-synth
 	status=0; \
 	signoff run signoff/$(DESIGN).toml -j 8 --out build/signoff/$(DESIGN) || status=1; \
 	$(MAKE) own-checks || status=1; \
+	signoff run signoff/$(DESIGN)_eco.toml -j 8 --out build/signoff/$(DESIGN)_eco || status=1; \
+	$(MAKE) eco-own-checks || status=1; \
 	exit $$status
 
 test:
@@ -146,3 +148,4 @@ test:
 	signoff-early test
 
 .PHONY: cts route final views picture-final signoff
+include eco/eco.mk

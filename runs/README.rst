@@ -97,6 +97,15 @@ Overflow is global-route overflow and DRC the router's markers.
      - 0
      - 0
      - 8,243 um2, 53.4%
+   * - ECO on the routed base
+     - `eco.rst <eco.rst>`_
+     - sign-off of the ECO revision (SIGNOFF PASS, own checks pass)
+     - +73.2
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - +276 cells, 53%
 
 ``signoff.csv`` holds the figures of the last run, written by ``signoff run --record``, and the sign-off command compares later runs with it.
 ``layout.png`` is the routed layout of that run, drawn by ``make picture-final`` and reduced with ImageMagick (``convert final.png -resize 260x -colors 64``).

@@ -1,0 +1,548 @@
+source [file join [file dirname [info script]] .. flow common.tcl]
+
+# FAST CORNER
+set slow_libraries {}
+set fast_libraries {}
+foreach library [get_libs *] {
+  set slow [get_property $library filename]
+  set fast [string map $fast_library_map $slow]
+  lappend slow_libraries $slow
+  lappend fast_libraries $fast
+  if {$fast ne $slow} {
+    read_liberty $fast
+  }
+}
+define_scene $slow_scene -liberty $slow_libraries
+define_scene $fast_scene -liberty $fast_libraries
+suppress_message STA 1122
+
+read_db $::env(BASE_RESULTS_DIR)/9_final.odb
+set ::clock_tree_built 1
+read_constraints
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $route_layer_adjustment
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+remove_fillers
+global_route -start_incremental
+
+# EDIT HELPERS
+set new_cells {}
+set touched_nets [dict create]
+set unit_cells [dict create]
+set unit regs
+
+proc indexed {name index} {
+  return "$name\\\[$index\\\]"
+}
+
+proc register {name} {
+  foreach suffix {$_DFF_P_ $_DFFE_PP_} {
+    set inst [[ord::get_db_block] findInst $name$suffix]
+    if {$inst ne "NULL"} {
+      return $inst
+    }
+  }
+  error "eco: no register $name"
+}
+
+proc register_output {name} {
+  return [[[register $name] findITerm QN] getNet]
+}
+
+# A port that meets an input buffer of its own is read behind that buffer.
+proc port_signal {name} {
+  set net [[[ord::get_db_block] findBTerm $name] getNet]
+  set loads [$net getITerms]
+  if {[llength $loads] == 1} {
+    set inst [[lindex $loads 0] getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      return [[$inst findITerm Y] getNet]
+    }
+  }
+  return $net
+}
+
+proc touch {net} {
+  dict set ::touched_nets [$net getName] $net
+}
+
+proc add_cell {master_name name pins} {
+  set master [$::db findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "eco: no cell $master_name"
+  }
+  set inst [odb::dbInst_create $::block $master $name]
+  dict for {pin net} $pins {
+    [$inst findITerm $pin] connect $net
+    touch $net
+  }
+  lappend ::new_cells $inst
+  dict incr ::unit_cells $::unit
+  return $inst
+}
+
+proc gate {cell label args} {
+  set net [odb::dbNet_create $::block eco_${label}_out]
+  add_cell ${cell}_ASAP7_75t_R eco_$label [dict create {*}$args Y $net]
+  return $net
+}
+
+# New flops are scan twins from the start. Their clock, scan input and scan
+# enable are joined once they have a place.
+proc flop {name output data {size 1}} {
+  return [add_cell SDFHx${size}_ASAP7_75t_R $name [dict create D $data QN $output]]
+}
+
+proc reconnect {iterm net} {
+  set old [$iterm getNet]
+  if {$old ne "NULL"} {
+    touch $old
+  }
+  $iterm disconnect
+  $iterm connect $net
+  touch $net
+}
+
+# RESET AND ACCESS TERMS
+# The synchronized resets exist only inside gates, so each is rebuilt from its
+# second stage, the raw port and the scan bypass.
+set scan_mode [port_signal scan_mode]
+set core_sync_inverse [register_output core_reset_sync.second_stage]
+set core_port_low [gate NAND2x1 core_reset_port A $scan_mode B [port_signal rst_core_n]]
+set core_reset_or [gate OR2x2 core_reset_stage A $scan_mode B $core_sync_inverse]
+set core_reset_inverse [gate AND2x2 core_reset_inverse A $core_reset_or B $core_port_low]
+set reg_reset_or [gate OR2x2 reg_reset_stage A $scan_mode B [register_output reg_reset_core_sync.second_stage]]
+set reg_port_low [gate NAND2x1 reg_reset_port A $scan_mode B [port_signal rst_reg_n]]
+set reg_reset [gate NAND2x1 reg_reset_core A $reg_reset_or B $reg_port_low]
+
+set acknowledged [gate NAND2x1 acknowledged A [register_output regs.acknowledge_core] B $reg_reset]
+set access [gate NOR3x1 access A [register_output regs.request_sync.second_stage] B $core_reset_inverse C $acknowledged]
+
+# CONTROL REGISTER
+set word {}
+for {set bit 0} {$bit < 6} {incr bit} {
+  lappend word [register_output [indexed regs.port.request_word $bit]]
+}
+set low_zero [gate AND3x1 word_low_zero A [lindex $word 0] B [lindex $word 1] C [lindex $word 2]]
+set high_zero [gate AND3x1 word_high_zero A [lindex $word 3] B [lindex $word 4] C [lindex $word 5]]
+set control_word [gate AND2x2 control_word A $low_zero B $high_zero]
+set control_access [gate NAND2x1 control_access A $access B $control_word]
+set read_inverse [register_output regs.port.request_write]
+set control_write [gate NOR2x1 control_write A $control_access B $read_inverse]
+set control_keep [gate OR2x2 control_keep A $control_access B $read_inverse]
+
+set control_inverse [odb::dbNet_create $block eco_tie_previous_inverse]
+set next_inverse [gate AO22x1 control_next_inverse A1 $control_write \
+  A2 [register_output [indexed regs.port.request_data 0]] B1 $control_keep B2 $control_inverse]
+set control_next [gate NOR2x1 control_next A $next_inverse B $core_reset_inverse]
+
+# The enable runs from the register block to every lane, so its flop is the
+# strongest of the family to keep the slew of that long net inside the limit.
+set control_flop [flop {regs.tie_previous$_DFFE_PP_} $control_inverse $control_next 4]
+
+# CONTROL AND INFO READS
+# Both read bits join the hold register's existing next-state term by an OR,
+# because the base reads 0 in them.
+set control_read [gate NAND3x1 control_read_inverse A $access B $control_word C $read_inverse]
+set control_value [gate NOR2x1 control_value A $control_read B $control_inverse]
+set hold_pin [[register [indexed regs.read_hold 0]] findITerm D]
+reconnect $hold_pin [gate OR2x2 read_hold_0 A [$hold_pin getNet] B $control_value]
+
+set info_ones [gate NOR3x1 info_ones A [lindex $word 0] B [lindex $word 1] C [lindex $word 3]]
+set info_zeros [gate AND3x1 info_zeros A [lindex $word 2] B [lindex $word 4] C [lindex $word 5]]
+set info_read [gate AND4x1 info_read A $info_ones B $info_zeros C $access D $read_inverse]
+set hold_pin [[register [indexed regs.read_hold 8]] findITerm D]
+reconnect $hold_pin [gate OR2x2 read_hold_8 A [$hold_pin getNet] B $info_read]
+
+# CARRY-IN PINS
+# Each kept compare-select node has one majority gate whose carry input sits on
+# a tie cell of its own. The tie cell goes with the connection.
+set removed_ties {}
+proc carry_in {node net} {
+  set inst [[ord::get_db_block] findInst $node/_42_]
+  if {$inst eq "NULL" || ![string match MAJ* [[$inst getMaster] getName]]} {
+    error "eco: no carry-in gate in $node"
+  }
+  set tied {}
+  foreach iterm [$inst getITerms] {
+    set old [$iterm getNet]
+    if {![$iterm isInputSignal] || $old eq "NULL"} {
+      continue
+    }
+    foreach driver [$old getITerms] {
+      if {[$driver isOutputSignal] && [string match TIELO* [[[$driver getInst] getMaster] getName]]} {
+        lappend tied $iterm $driver
+      }
+    }
+  }
+  if {[llength $tied] != 2} {
+    error "eco: the carry-in of $node is not tied low"
+  }
+  lassign $tied iterm driver
+  set old [$iterm getNet]
+  $iterm disconnect
+  $iterm connect $net
+  touch $net
+  if {[llength [$old getITerms]] == 1} {
+    lappend ::removed_ties [[$driver getInst] getName]
+    odb::dbInst_destroy [$driver getInst]
+    odb::dbNet_destroy $old
+  }
+}
+
+# LANES
+set lanes 0
+while {[$block findInst [indexed lanes $lanes].relax_lane.row_labels\\\[0\\\]\$_DFF_P_] ne "NULL"} {
+  incr lanes
+}
+if {$lanes == 0} {
+  error "eco: no relaxation lanes found"
+}
+
+set lane_clock_source {}
+for {set lane 0} {$lane < $lanes} {incr lane} {
+  set unit [indexed lanes $lane]
+  set prefix $unit.relax_lane
+  set argmin $prefix.argmin_stages
+  set bottom [expr {$lane == 0 ? 8 : 7}]   ;# BOTTOM_SLOT of the lane
+  lappend lane_clock_source [register [indexed $prefix.row_labels 0]]
+
+  # Delay line of the old label, slot bottom-1 down to 0, in the polarity of the RTL.
+  # Slot 0 feeds all 16 roots, so its flops are the strongest size.
+  for {set slot [expr {$bottom - 1}]} {$slot >= 0} {incr slot -1} {
+    for {set bit 0} {$bit < 2} {incr bit} {
+      if {$slot == $bottom - 1} {
+        set data [gate NOR2x1 lane${lane}_tie_gate_$bit A $control_inverse \
+          B [register_output [indexed $prefix.row_labels $bit]]]
+      } else {
+        set data [gate INVx1 lane${lane}_tie_${slot}_$bit A $line_inverse([expr {$slot + 1}],$bit)]
+      }
+      set index [expr {2 * $slot + $bit}]
+      set line_inverse($slot,$bit) [odb::dbNet_create $block eco_lane${lane}_tie_labels_${index}_inverse]
+      flop [indexed $prefix.tie_labels $index]\$_DFF_P_ $line_inverse($slot,$bit) $data [expr {$slot == 0 ? 4 : 1}]
+    }
+  }
+
+  # First level prefers label 1 or 3 when it is the old label
+  set slot_one_high [$block findNet eco_lane${lane}_tie_0_1_out]
+  set low_prefer [gate NOR2x2 lane${lane}_low_prefer A $line_inverse(1,0) B $slot_one_high]
+  set high_prefer [gate NOR2x2 lane${lane}_high_prefer A $line_inverse(1,0) B $line_inverse(1,1)]
+
+  # Root prefers the second pair when the old label is that pair's winner
+  for {set pair 0} {$pair < 16} {incr pair} {
+    set differ [gate XOR2x1 lane${lane}_root_differ_$pair A $line_inverse(0,0) \
+      B [register_output [indexed $argmin.high_right $pair]]]
+    set root_prefer [gate NOR2x1 lane${lane}_root_prefer_$pair A $line_inverse(0,1) B $differ]
+    set tree [indexed $argmin.trees $pair]
+    carry_in $tree.low_node $low_prefer
+    carry_in $tree.high_node $high_prefer
+    carry_in $tree.root_node $root_prefer
+  }
+}
+puts "eco: [llength $new_cells] cells added, [llength $removed_ties] tie cells removed"
+
+# PLACEMENT
+# Each new cell starts at the mean of the cells it connects to, clock and scan
+# aside, repeated until the chains of new cells settle. Only the new cells are
+# then legalized.
+proc cell_center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+
+set is_new [dict create]
+foreach inst $new_cells {
+  dict set is_new [$inst getName] 1
+}
+set neighbours [dict create]
+foreach inst $new_cells {
+  set others {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getName] eq [$scan_mode getName]} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      if {[$other getInst] ne $inst} {
+        lappend others [$other getInst]
+      }
+    }
+  }
+  dict set neighbours [$inst getName] $others
+}
+
+set position [dict create]
+for {set round 0} {$round < 40} {incr round} {
+  foreach inst $new_cells {
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    foreach other [dict get $neighbours [$inst getName]] {
+      set name [$other getName]
+      if {[dict exists $is_new $name]} {
+        if {![dict exists $position $name]} {
+          continue
+        }
+        lassign [dict get $position $name] x y
+      } else {
+        lassign [cell_center $other] x y
+      }
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      incr count
+    }
+    if {$count > 0} {
+      dict set position [$inst getName] [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+    }
+  }
+}
+foreach inst $new_cells {
+  lassign [dict get $position [$inst getName]] x y
+  $inst setLocation [expr {int($x)}] [expr {int($y)}]
+  $inst setPlacementStatus PLACED
+}
+
+set locked {}
+foreach inst [$block getInsts] {
+  if {![dict exists $is_new [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+set displacement 0.0
+foreach inst $new_cells {
+  lassign [dict get $position [$inst getName]] x y
+  lassign [cell_center $inst] placed_x placed_y
+  set displacement [expr {max($displacement, (abs($placed_x - $x) + abs($placed_y - $y)) / $dbu)}]
+}
+puts [format "eco: new cells legalized within %.1f um of their targets" $displacement]
+
+# CLOCK AND SCAN HOOK-UP
+# A new flop takes the clock leaf, scan enable net and chain place of the
+# nearest old flop on the same clock branch (the lane's clock gate, or the
+# ungated core tree), and is stitched in just ahead of it.
+proc clock_branch {net} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    if {[string match $::clock_gate_pattern [[$driver getMaster] getName]]} {
+      return [$driver getName]
+    }
+    set inputs {}
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend inputs $iterm
+      }
+    }
+    if {[llength $inputs] != 1} {
+      return ""
+    }
+    set net [[lindex $inputs 0] getNet]
+  }
+  return ""
+}
+
+set branch_of_leaf [dict create]
+set flops_on_branch [dict create]
+foreach inst [$block getInsts] {
+  if {[dict exists $is_new [$inst getName]] || ![string match SDF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set leaf [[$inst findITerm CLK] getNet]
+  if {![dict exists $branch_of_leaf [$leaf getName]]} {
+    dict set branch_of_leaf [$leaf getName] [clock_branch $leaf]
+  }
+  dict lappend flops_on_branch [dict get $branch_of_leaf [$leaf getName]] $inst
+}
+
+proc branch {inst} {
+  return [dict get $::branch_of_leaf [[[$inst findITerm CLK] getNet] getName]]
+}
+
+set flop_branch [dict create]
+foreach inst $new_cells {
+  set name [$inst getName]
+  if {![string match SDF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {$inst eq $control_flop} {
+    dict set flop_branch $name [branch [register regs.commit_pending]]
+  } else {
+    regexp {^lanes\\\[([0-9]+)\\\]} $name -> lane
+    dict set flop_branch $name [branch [lindex $lane_clock_source $lane]]
+  }
+}
+
+set hooked 0
+dict for {name branch_name} $flop_branch {
+  set inst [$block findInst $name]
+  lassign [cell_center $inst] x y
+  set nearest ""
+  set best -1
+  foreach other [dict get $flops_on_branch $branch_name] {
+    lassign [cell_center $other] other_x other_y
+    set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+    if {$best < 0 || $distance < $best} {
+      set best $distance
+      set nearest $other
+    }
+  }
+  if {$nearest eq ""} {
+    error "eco: no flop on clock branch $branch_name for $name"
+  }
+  foreach pin {CLK SE} {
+    set net [[$nearest findITerm $pin] getNet]
+    [$inst findITerm $pin] connect $net
+    touch $net
+  }
+  set scan_pin [$nearest findITerm SI]
+  [$inst findITerm SI] connect [$scan_pin getNet]
+  touch [$scan_pin getNet]
+  reconnect $scan_pin [[$inst findITerm QN] getNet]
+  incr hooked
+}
+puts "eco: $hooked new flops joined to clock leaves and scan chains"
+
+global_connect
+check_supply_pins
+
+# SCAN CHAIN REPORT
+# Each chain is traced from its scan_in port through buffers and inverters
+# to the next scan input, and so on to its scan_out port.
+proc next_scan_stage {net} {
+  set frontier [list $net]
+  set found {}
+  for {set depth 0} {$depth < 16 && [llength $frontier] > 0} {incr depth} {
+    set next {}
+    foreach net $frontier {
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} {
+          lappend found [$bterm getName]
+        }
+      }
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master_name [[$inst getMaster] getName]
+        if {[[$iterm getMTerm] getName] eq "SI" && [string match SDF* $master_name]} {
+          lappend found $inst
+        } elseif {[regexp {^(BUF|INV|HB)} $master_name]} {
+          lappend next [[$inst findITerm Y] getNet]
+        }
+      }
+    }
+    set frontier $next
+  }
+  return $found
+}
+
+set report [open $reports_dir/scan_chains.rpt w]
+puts $report [format "%-6s %-10s %7s  %-40s %s" chain clock flops first last]
+set chained 0
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+  set members {}
+  set stage [next_scan_stage [[$block findBTerm "scan_in\[$chain\]"] getNet]]
+  while {1} {
+    if {[llength $stage] != 1} {
+      error "eco: scan chain $chain branches or breaks after [llength $members] flops"
+    }
+    set stage [lindex $stage 0]
+    if {[string match scan_out* $stage]} {
+      break
+    }
+    lappend members $stage
+    set stage [next_scan_stage [[$stage findITerm QN] getNet]]
+  }
+  if {$stage ne "scan_out\[$chain\]"} {
+    error "eco: scan chain $chain ends at $stage"
+  }
+  set clock [clock_branch [[[lindex $members 0] findITerm CLK] getNet]]
+  if {$clock ne $scan_register_clock} {
+    set clock $scan_core_clock
+  }
+  puts $report [format "%-6d %-10s %7d  %-40s %s" $chain $clock [llength $members] \
+    [[lindex $members 0] getName] [[lindex $members end] getName]]
+  incr chained [llength $members]
+}
+close $report
+set scan_flops 0
+foreach inst [$block getInsts] {
+  if {[string match SDF* [[$inst getMaster] getName]]} {
+    incr scan_flops
+  }
+}
+if {$chained != $scan_flops} {
+  error "eco: the chains hold $chained of $scan_flops scan flops"
+}
+puts "eco: $scan_flops scan flops in $scan_chain_count chains"
+
+# CELL RECORD
+set report [open $reports_dir/eco_cells.rpt w]
+dict for {name count} $unit_cells {
+  puts $report [format "%-12s %4d" [string map {\\ {}} $name] $count]
+}
+puts $report [format "%-12s %4d" added [llength $new_cells]]
+puts $report [format "%-12s %4d" removed [llength $removed_ties]]
+foreach name $removed_ties {
+  puts $report "removed $name"
+}
+close $report
+
+# ROUTING
+foreach net [dict values $touched_nets] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [dict size $touched_nets] nets to route again"
+global_route -end_incremental -congestion_report_file $reports_dir/7_congestion_eco.rpt
+
+estimate_parasitics -global_routing
+foreach scene [list $slow_scene $fast_scene] {
+  puts [format "eco at global route, %s: setup WNS %.1f TNS %.1f, hold WNS %.1f" $scene \
+    [worst_slack -max -scene $scene] [total_negative_slack -max -scene $scene] [worst_slack -min -scene $scene]]
+}
+save_stage 7_grt
+
+set drc_report $reports_dir/8_route_drc.rpt
+detailed_route -output_drc $drc_report -droute_end_iter $route_end_iteration -verbose 1
+
+set antenna_violations [check_antennas -report_file $reports_dir/8_route_antennas.rpt]
+set drc_markers 0
+if {[file exists $drc_report]} {
+  set file [open $drc_report]
+  set drc_markers [regexp -all -line {^\s*violation type:} [read $file]]
+  close $file
+}
+puts "routing: $drc_markers router markers, $antenna_violations antenna violations"
+if {$drc_markers > 0 || $antenna_violations > 0} {
+  write_db $results_dir/8_route_failed.odb
+  error "routing: the ECO route has $drc_markers router markers and $antenna_violations antenna violations"
+}
+
+save_stage 8_route

@@ -15,8 +15,9 @@ Run records and their table are in [runs/](runs/README.rst).
 The base revision passes the whole sign-off: `signoff run signoff/occ.toml` gave **SIGNOFF PASS** (28 checks passed, 6 not applicable) on a clean checkout of commit d90d62b, rebuilt from synthesis to GDS, and the project's own checks passed on the same layout.
 The figures below come from that run ([runs/signoff_final.rst](runs/signoff_final.rst)).
 
-The design as a whole is **not signed off yet**, because the requirements ask for the base and the ECO revision to sign off each.
-The ECO (tie-break enable) has so far been tried on the synthesized netlist only (275 cells against 500, [runs/eco_trial.rst](runs/eco_trial.rst)); it stands open in [signoff/pending](signoff/pending).
+The ECO revision (tie-break enable, CONTROL[0]) is a script on the routed base database (`eco/eco.tcl`), with its RTL and bench changes as patches in `eco/`.
+`signoff run signoff/occ_eco.toml` gave **SIGNOFF PASS** (29 checks passed) on it, with 276 cells added, none moved or resized, and the frozen placement, clock tree, pins and outline unchanged, and the own checks passed on the ECO layout ([runs/eco.rst](runs/eco.rst)).
+The ECO run was made on the working tree built from commit d90d62b, not from a clean checkout, so `make signoff` from a clean checkout, which now rebuilds and signs off both revisions, is the next confirmation.
 
 **RTL freeze:** commit d90d62b. The die is 133.65 x 262.98 um (35,147 um2) and the core 129.33 x 258.66 um (33,452 um2).
 Later RTL changes need a reason from a report, a review or a failing test.
@@ -42,7 +43,7 @@ Later RTL changes need a reason from a report, a review or a failing test.
 | Reset behaviour | no control output unknown after reset | passes on the final netlist in four states | own reset script |
 | Testbench | self-checking, 12 runs | all pass on RTL and both netlists; lines 100%, branches 100%; mutants 96.7% and 95% | sign-off |
 | DRC, LVS, routing | no error beyond a stock block's | 0 violations, 0 router markers | sign-off |
-| ECO | at most 500 cells added or moved | 275 cells in a trial on the synthesized netlist (estimate) | [runs/eco_trial.rst](runs/eco_trial.rst) |
+| ECO | at most 500 cells added or moved; SRAMs, pins and clock tree frozen | 276 added, 0 moved; frozen checks pass; setup +73.2 ps, hold +9.5 ps | ECO sign-off |
 
 The SRAMs have typical timing views only, so slack on paths through them and the power and IR figures are estimates.
 
