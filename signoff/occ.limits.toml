@@ -71,3 +71,9 @@ load_ff = 5
 figure = "tile_cycles_at_4_lanes"
 value = "bench_tile_cycles * bench_lanes / 4"
 max = 1100
+
+# OUTLINE
+# 2:1 at 52% starting utilization, from the cells and macros at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 35200
