@@ -5,9 +5,17 @@ SYNTH_DIR ?= build/occ/synth
 SYNTH_NETLIST ?= $(SYNTH_DIR)/occ.v
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-$(SYNTH_NETLIST): $(RTL_FILES) $(wildcard constraints/*.sdc) tools/synth.tcl
-	@mkdir -p $(SYNTH_DIR)
-	gatesyn tools/synth.tcl $(SYNTH_DIR) $(LANES) $(SYNTH_THREADS) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
+SYNTH_COMMAND = gatesyn tools/synth.tcl $(SYNTH_DIR) $(LANES) $(SYNTH_THREADS)
+
+# Synthesis reruns when the content of the RTL, the constraints, the script or
+# the command changes, never for a newer date alone, like the layout stages.
+$(SYNTH_DIR)/synth.sums: FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum $(RTL_FILES) $(wildcard constraints/*.sdc) tools/synth.tcl; echo '$(SYNTH_COMMAND)'; } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/synth.sums
+	$(SYNTH_COMMAND) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
 		|| { tail -n 20 $(SYNTH_DIR)/synth.log; exit 1; }
 	@grep -E 'FLOW-04[0-4]|PROOF-001|SDC-00' $(SYNTH_DIR)/synth.log || true
 	@cat $(SYNTH_DIR)/vt.txt
