@@ -327,10 +327,8 @@ foreach inst $new_cells {
 }
 puts [format "eco: new cells legalized within %.1f um of their targets" $displacement]
 
-# CLOCK AND SCAN HOOK-UP
-# A new flop takes the clock leaf, scan enable net and chain place of the
-# nearest old flop on the same clock branch (the lane's clock gate, or the
-# ungated core tree), and is stitched in just ahead of it.
+# CLOCK BRANCHES
+# A clock branch is the lane's clock gate, or the ungated tree of a clock port.
 proc clock_branch {net} {
   for {set depth 0} {$depth < 32} {incr depth} {
     foreach bterm [$net getBTerms] {
@@ -366,27 +364,35 @@ proc clock_branch {net} {
 
 set branch_of_leaf [dict create]
 set flops_on_branch [dict create]
+set leaf_load [dict create]
+set leaf_sinks [dict create]
 foreach inst [$block getInsts] {
   if {[dict exists $is_new [$inst getName]] || ![string match SDF* [[$inst getMaster] getName]]} {
     continue
   }
   set leaf [[$inst findITerm CLK] getNet]
-  if {![dict exists $branch_of_leaf [$leaf getName]]} {
-    dict set branch_of_leaf [$leaf getName] [clock_branch $leaf]
+  set leaf_name [$leaf getName]
+  if {![dict exists $branch_of_leaf $leaf_name]} {
+    dict set branch_of_leaf $leaf_name [clock_branch $leaf]
   }
-  dict lappend flops_on_branch [dict get $branch_of_leaf [$leaf getName]] $inst
+  dict lappend flops_on_branch [dict get $branch_of_leaf $leaf_name] $inst
+  dict incr leaf_load $leaf_name
+  dict lappend leaf_sinks $leaf_name [cell_center $inst]
 }
+set leaf_bound [tcl::mathfunc::max {*}[dict values $leaf_load]]
 
 proc branch {inst} {
   return [dict get $::branch_of_leaf [[[$inst findITerm CLK] getNet] getName]]
 }
 
+set new_flops {}
 set flop_branch [dict create]
 foreach inst $new_cells {
   set name [$inst getName]
   if {![string match SDF* [[$inst getMaster] getName]]} {
     continue
   }
+  lappend new_flops $inst
   if {$inst eq $control_flop} {
     dict set flop_branch $name [branch [register regs.commit_pending]]
   } else {
@@ -394,43 +400,67 @@ foreach inst $new_cells {
     dict set flop_branch $name [branch [lindex $lane_clock_source $lane]]
   }
 }
+set new_flops [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $new_flops]
 
-set hooked 0
-dict for {name branch_name} $flop_branch {
-  set inst [$block findInst $name]
-  lassign [cell_center $inst] x y
-  set nearest ""
-  set best -1
-  foreach other [dict get $flops_on_branch $branch_name] {
-    lassign [cell_center $other] other_x other_y
-    set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
-    if {$best < 0 || $distance < $best} {
-      set best $distance
-      set nearest $other
+proc distance {from to} {
+  lassign $from from_x from_y
+  lassign $to to_x to_y
+  return [expr {abs($from_x - $to_x) + abs($from_y - $to_y)}]
+}
+
+# CLOCK LEAVES
+# Taking the single nearest leaf piled a lane's new flops onto one buffer, and
+# its slew and arrival moved the whole block's skew. Each new flop takes the
+# least loaded leaf of its branch with a sink within the search radius, and
+# no leaf grows past the largest fanout that the base tree built.
+proc key_less {first second} {
+  foreach a $first b $second {
+    if {$a != $b} {
+      return [expr {$a < $b}]
     }
   }
-  if {$nearest eq ""} {
-    error "eco: no flop on clock branch $branch_name for $name"
-  }
-  foreach pin {CLK SE} {
-    set net [[$nearest findITerm $pin] getNet]
-    [$inst findITerm $pin] connect $net
-    touch $net
-  }
-  set scan_pin [$nearest findITerm SI]
-  [$inst findITerm SI] connect [$scan_pin getNet]
-  touch [$scan_pin getNet]
-  reconnect $scan_pin [[$inst findITerm QN] getNet]
-  incr hooked
+  return 0
 }
-puts "eco: $hooked new flops joined to clock leaves and scan chains"
 
-global_connect
-check_supply_pins
+set leaf_radius [expr {10.0 * $dbu}]   ;# about two leaves' spread in the lanes
+set leaf_added [dict create]
+foreach inst $new_flops {
+  set name [$inst getName]
+  set here [cell_center $inst]
+  set best_leaf ""
+  set best_key {}
+  dict for {leaf_name branch_name} $branch_of_leaf {
+    if {$branch_name ne [dict get $flop_branch $name] || [dict get $leaf_load $leaf_name] >= $leaf_bound} {
+      continue
+    }
+    set reach [tcl::mathfunc::min {*}[lmap sink [dict get $leaf_sinks $leaf_name] {distance $here $sink}]]
+    if {$reach <= $leaf_radius} {
+      set key [list 0 [dict get $leaf_load $leaf_name] $reach]
+    } else {
+      set key [list 1 $reach 0]
+    }
+    if {$best_leaf eq "" || [key_less $key $best_key]} {
+      set best_leaf $leaf_name
+      set best_key $key
+    }
+  }
+  if {$best_leaf eq ""} {
+    error "eco: no clock leaf with spare load on branch [dict get $flop_branch $name] for $name"
+  }
+  set net [$block findNet $best_leaf]
+  [$inst findITerm CLK] connect $net
+  touch $net
+  dict incr leaf_load $best_leaf
+  dict incr leaf_added $best_leaf
+}
+set largest_added 0
+dict for {leaf_name count} $leaf_added {
+  set largest_added [expr {max($largest_added, [dict get $leaf_load $leaf_name])}]
+}
+puts "eco: [llength $new_flops] new flops on [dict size $leaf_added] clock leaves, largest leaf now $largest_added sinks (base tree at most $leaf_bound)"
 
-# SCAN CHAIN REPORT
-# Each chain is traced from its scan_in port through buffers and inverters
-# to the next scan input, and so on to its scan_out port.
+# SCAN CHAINS
+# Chains are traced from their scan_in ports through buffers and inverters.
 proc next_scan_stage {net} {
   set frontier [list $net]
   set found {}
@@ -460,10 +490,8 @@ proc next_scan_stage {net} {
   return $found
 }
 
-set report [open $reports_dir/scan_chains.rpt w]
-puts $report [format "%-6s %-10s %7s  %-40s %s" chain clock flops first last]
-set chained 0
-for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+proc trace_chain {chain} {
+  set block [ord::get_db_block]
   set members {}
   set stage [next_scan_stage [[$block findBTerm "scan_in\[$chain\]"] getNet]]
   while {1} {
@@ -480,6 +508,152 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   if {$stage ne "scan_out\[$chain\]"} {
     error "eco: scan chain $chain ends at $stage"
   }
+  return $members
+}
+
+# Each new flop goes just ahead of the nearest old flop of a core chain that is
+# still short of its share, so that the chains end within one flop of each
+# other and the shift time grows by the least. That flop and the one ahead of
+# it must sit on the new flop's clock branch: a shift path from the ungated
+# tree into a lane's gated branch missed hold at the fast corner.
+set chain_length [dict create]
+set core_members [dict create]
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+  if {$chain == $scan_register_chain} {
+    continue
+  }
+  set members [trace_chain $chain]
+  dict set chain_length $chain [llength $members]
+  foreach predecessor [lrange $members 0 end-1] member [lrange $members 1 end] {
+    if {[branch $member] eq [branch $predecessor]} {
+      dict lappend core_members [branch $member] [list $member $chain [cell_center $member]]
+    }
+  }
+}
+set core_total [expr {[tcl::mathop::+ {*}[dict values $chain_length]] + [llength $new_flops]}]
+set core_chains [dict size $chain_length]
+set share [expr {$core_total / $core_chains}]
+set longer [expr {$core_total % $core_chains}]
+set chain_quota [dict create]
+foreach {chain length} [lsort -stride 2 -index 1 -integer -decreasing $chain_length] {
+  set target [expr {$longer > 0 ? $share + 1 : $share}]
+  if {$longer > 0} {
+    incr longer -1
+  }
+  dict set chain_quota $chain [expr {max(0, $target - $length)}]
+}
+
+# Chains are handed out nearest first over all new flops, and a flop that
+# finds its chains full moves an earlier one on (an augmenting path). Within
+# its chain each new flop then takes the nearest free place.
+set reach_of [dict create]
+set places_of [dict create]
+foreach inst $new_flops {
+  set name [$inst getName]
+  set here [cell_center $inst]
+  foreach entry [dict get $core_members [dict get $flop_branch $name]] {
+    lassign $entry other chain position
+    dict lappend places_of $name,$chain [list [distance $here $position] $other]
+  }
+  foreach chain [dict keys $chain_quota] {
+    if {[dict exists $places_of $name,$chain]} {
+      dict set places_of $name,$chain [lsort -real -index 0 [dict get $places_of $name,$chain]]
+      dict set reach_of $name $chain [lindex [dict get $places_of $name,$chain] 0 0]
+    }
+  }
+}
+
+set chain_of [dict create]
+set members_of [dict create]
+proc place_flop {name visited} {
+  upvar #0 reach_of reach_of chain_of chain_of members_of members_of chain_quota chain_quota
+  set chains [lsort -real -stride 2 -index 1 [dict get $reach_of $name]]
+  foreach {chain reach} $chains {
+    if {[dict exists $visited $chain]} {
+      continue
+    }
+    dict set visited $chain 1
+    set members [expr {[dict exists $members_of $chain] ? [dict get $members_of $chain] : {}}]
+    if {[llength $members] < [dict get $chain_quota $chain]} {
+      dict set chain_of $name $chain
+      dict lappend members_of $chain $name
+      return 1
+    }
+    foreach other $members {
+      if {[place_flop $other $visited]} {
+        set members [dict get $members_of $chain]
+        set index [lsearch -exact $members $other]
+        dict set members_of $chain [lreplace $members $index $index $name]
+        dict set chain_of $name $chain
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+set order [lsort -real -index 0 [lmap name [dict keys $reach_of] {
+  list [tcl::mathfunc::min {*}[dict values [dict get $reach_of $name]]] $name
+}]]
+foreach entry $order {
+  if {![place_flop [lindex $entry 1] [dict create]]} {
+    error "eco: no core chain has room for [lindex $entry 1]"
+  }
+}
+
+set successor_of [dict create]
+set taken [dict create]
+foreach entry $order {
+  set name [lindex $entry 1]
+  foreach place [dict get $places_of $name,[dict get $chain_of $name]] {
+    set other [[lindex $place 1] getName]
+    if {![dict exists $taken $other]} {
+      dict set successor_of $name $other
+      dict set taken $other 1
+      break
+    }
+  }
+}
+
+set hooked 0
+foreach inst $new_flops {
+  set name [$inst getName]
+  if {![dict exists $successor_of $name]} {
+    error "eco: no core chain has room for $name"
+  }
+
+  # Scan enable from the nearest old flop of the same branch
+  set here [cell_center $inst]
+  set nearest ""
+  set best -1
+  foreach other [dict get $flops_on_branch [dict get $flop_branch $name]] {
+    set reach [distance $here [cell_center $other]]
+    if {$best < 0 || $reach < $best} {
+      set best $reach
+      set nearest $other
+    }
+  }
+  set net [[$nearest findITerm SE] getNet]
+  [$inst findITerm SE] connect $net
+  touch $net
+
+  set scan_pin [[$block findInst [dict get $successor_of $name]] findITerm SI]
+  [$inst findITerm SI] connect [$scan_pin getNet]
+  touch [$scan_pin getNet]
+  reconnect $scan_pin [[$inst findITerm QN] getNet]
+  incr hooked
+}
+puts "eco: $hooked new flops joined to scan chains"
+
+global_connect
+check_supply_pins
+
+# SCAN CHAIN REPORT
+set report [open $reports_dir/scan_chains.rpt w]
+puts $report [format "%-6s %-10s %7s  %-40s %s" chain clock flops first last]
+set chained 0
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+  set members [trace_chain $chain]
   set clock [clock_branch [[[lindex $members 0] findITerm CLK] getNet]]
   if {$clock ne $scan_register_clock} {
     set clock $scan_core_clock
