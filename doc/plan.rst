@@ -395,29 +395,36 @@ Macro and core area
      -
      - 9,473
 
-The core is sized from the cells and macros at 52% utilization, counted as (cells + macros) / core area:
+The outline is sized from the cells and macros of the RTL-freeze synthesis (commit d90d62b) at 52% starting utilization, counted as (cells + macros) / core area.
+The die is what chip integration places, so the die is the 2:1 rectangle, and the core is the die less a 2.16 um margin on every side.
+The die width is a multiple of 0.27 um, so that the core's width is a whole number of 0.054 um sites and its height a whole number of 0.27 um rows.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 50
+   :widths: 40 60
 
    * - Quantity
      - Value
    * - Standard cells
-     - 7,897 um2 for 48,915 cells, with every flop counted at the size of its scan twin (synthesis of commit 53cc408)
-   * - Core area
-     - (7,897 + 9,473) / 0.52 = 33,404 um2
-   * - Core outline, 2:1
-     - width sqrt(33,404 / 2) = 129.2 um, rounded to the site grid: 129.33 x 258.66 um
-   * - Die outline
-     - 133.65 x 262.98 um (35,147 um2), with a 2.16 um margin on every side
+     - 7,906 um2 for 48,709 cells, with every flop counted at the size of its scan twin
+   * - Macros
+     - 9,473 um2
+   * - Core area at 52%
+     - (7,906 + 9,473) / 0.52 = 33,421 um2
+   * - Die width W
+     - (W - 4.32) x (2W - 4.32) = 33,421 gives W = 132.51 um, rounded up to the 0.27 um grid: 132.57 um
+   * - Die outline, 2:1
+     - 132.57 x 265.14 um (35,150 um2)
+   * - Core outline
+     - 128.25 x 260.82 um (33,450 um2)
    * - Macro share of the core
      - 28%
    * - Starting utilization
-     - 51.95% (floorplan check of the final build)
+     - 51.95%
 
-The outline was computed from the first synthesis of the complete RTL with this formula and is frozen.
-It stands taller than wide because the 2048x39 is 166.6 um tall.
+The die and core are frozen as numbers in the floorplan settings, so that a new synthesis or tool version cannot move the outline, the pins, the macros or the ECO's frozen start.
+The floorplan prints the starting utilization of the netlist that it reads, and the outline checks hold it within 0.5 point of 52% and the die to exactly 2:1.
+The die stands taller than wide because the 2048x39 is 166.6 um tall.
 The fakerams have all signal pins on their left edge in M4, and their supply stripes run horizontally in M4.
 Rotating them would turn those stripes parallel to our M5 straps, so the macros are not rotated, and we use R0 and MY to face their pins west or east.
 
@@ -429,7 +436,7 @@ We place from the data flow:
 * West: the 2048x39 flush with the core edge in the upper part, in MY so that its pins face east.
   The ``s_axis_*`` pins sit on the west edge below it, with the ingest logic and the previous-row store beside them.
 * Centre: the cost banks in four rows, one per lane, in two columns.
-  Bank k (MY, pins east) in the west column and bank k+4 (R0, pins west) in the east column face each other across the lane channel, 55 um wide, and lane k sits between them.
+  Bank k (MY, pins east) in the west column and bank k+4 (R0, pins west) in the east column face each other across the lane channel, 54 um wide, and lane k sits between them.
   The lane rows are stacked in lane order so that each lane's labels reach the next lane's row.
 * East: the east bank column flush with the core edge, and the label plane under it, also flush east, with its pins facing the lanes.
   The output logic and the ``m_axis_*`` pins sit beside it.
@@ -437,7 +444,7 @@ We place from the data flow:
   The ``clk_core`` pin is at the south-west corner.
 
 The plan first put the label plane east of the banks at lane height, which would have left a lane channel of only about 20 um.
-Under the east bank column it costs the label words a longer wire and leaves the lanes their 55 um.
+Under the east bank column it costs the label words a longer wire and leaves the lanes their 54 um.
 The four bank rows take about 180 um of the 259 um height and leave about 77 um in the south, where the placer puts the register block, the output and part of the lower lanes.
 
 The fakeram views ask for 50 ps of hold on each input, so a halo on each macro's pin edge leaves room for about five hold buffers per input pin.

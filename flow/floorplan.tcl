@@ -6,9 +6,9 @@ link_design $design_name
 read_constraints
 check_constraints
 
-# CORE SIZE
+# STARTING UTILIZATION
 # Flops are counted at the area of their scan twins, which replace them right
-# after this stage, so that the starting utilization holds for the scan netlist.
+# after this stage, so that the figure holds for the scan netlist.
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -28,15 +28,12 @@ foreach inst [$block getInsts] {
   }
 }
 
-set row_height [expr {double([[$db findMaster $tap_master] getHeight]) / $dbu}]
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_width [expr {round(sqrt($core_area / $core_aspect_ratio) / $row_height) * $row_height}]
-set core_height [expr {$core_width * $core_aspect_ratio}]
-set die_width [expr {$core_width + 2 * $core_margin}]
-set die_height [expr {$core_height + 2 * $core_margin}]
-puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, utilization %.2f%%" \
-  $cell_area $macro_area $core_width $core_height \
-  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+set core_width [expr {$die_width - 2 * $core_margin}]
+set core_height [expr {$die_height - 2 * $core_margin}]
+puts [format "floorplan: die %.2f x %.2f um, core %.2f x %.2f um" $die_width $die_height $core_width $core_height]
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, starting utilization %.2f%% (target %.0f%%)" \
+  $cell_area $macro_area [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}] \
+  [expr {100.0 * $core_utilization}]]
 
 initialize_floorplan -site $site_name \
   -die_area [list 0 0 $die_width $die_height] \

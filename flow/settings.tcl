@@ -16,9 +16,12 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
 
 # FLOORPLAN
 set site_name asap7sc7p5t
-set core_utilization 0.52
-set core_aspect_ratio 2.0
+# The outline is frozen at the numbers derived in the plan from the RTL-freeze
+# synthesis. The die is exactly 2:1 and the core is the die less its margins.
+set die_width 132.57
+set die_height 265.14
 set core_margin 2.16
+set core_utilization 0.52
 set macro_halo 2.0
 set macro_track_margin 0.1
 set row_min_width 14.0
