@@ -95,7 +95,10 @@ def read_def(path):
     text = Path(path).read_text()
     units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     die = [float(value) / units for value in re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
-    design = {"die": die, "components": {}, "pins": {}, "nets": {}, "routed_layers": collections.defaultdict(set)}
+    rows = [tuple(int(value) for value in row) for row in
+            re.findall(r"^ROW \S+ \S+ (-?\d+) (-?\d+) \w+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M)]
+    design = {"units": units, "die": die, "rows": rows, "components": {}, "pins": {}, "nets": {},
+              "routed_layers": collections.defaultdict(set)}
     for section, body in sections(text):
         for entry in re.findall(r"^\s*- (.*?);\s*$", body, re.S | re.M):
             words = entry.split()
@@ -154,6 +157,19 @@ def core_box(design, settings):
     return (x1 + margin, y1 + margin, x2 - margin, y2 - margin)
 
 
+def row_core(design):
+    units = design["units"]
+    if any(count_y != 1 for _, _, _, count_y, _, _ in design["rows"]):
+        raise CheckFailed("the DEF has vertical rows")
+    heights = sorted({y for _, y, _, _, _, _ in design["rows"]})
+    if len(heights) < 2:
+        raise CheckFailed("the DEF has fewer than two rows, so the core is unknown")
+    row_height = min(upper - lower for lower, upper in zip(heights, heights[1:]))
+    left = min(x for x, _, _, _, _, _ in design["rows"])
+    right = max(x + count * step for x, _, count, _, step, _ in design["rows"])
+    return (left / units, heights[0] / units, right / units, (heights[-1] + row_height) / units)
+
+
 def overlaps(a, b):
     return a[0] < b[2] - 1e-6 and b[0] < a[2] - 1e-6 and a[1] < b[3] - 1e-6 and b[1] < a[3] - 1e-6
 
@@ -164,25 +180,40 @@ def macros_of(design, masters):
 
 
 # CHECKS
-def check_utilization(start, settings, masters):
-    core = core_box(start, settings)
-    core_area = (core[2] - core[0]) * (core[3] - core[1])
+def check_outline(start, settings, masters, expected_die):
+    units = start["units"]
+    die = start["die"]
+    width, height = die[2] - die[0], die[3] - die[1]
+    core = row_core(start)
+    core_width, core_height = core[2] - core[0], core[3] - core[1]
     area = 0.0
     for component in start["components"].values():
         master = masters[component.master]
         if master.kind == "CORE WELLTAP":
             continue
         area += master.width * master.height
-    utilization = area / core_area
+    utilization = area / (core_width * core_height)
     target = float(settings["core_utilization"])
-    detail = f"{100 * utilization:.2f}% of {core_area:.0f} um2 (target {100 * target:.0f}%)"
+    detail = (f"die {width:.2f} x {height:.2f} um, core {core_width:.2f} x {core_height:.2f} um, "
+              f"utilization {100 * utilization:.2f}% (target {100 * target:.0f}%)")
+
+    faults = []
+    expected_width, expected_height = expected_die
+    if (abs(round(width * units) - round(expected_width * units)) > 1
+            or abs(round(height * units) - round(expected_height * units)) > 1):
+        faults.append(f"die is not the expected {expected_width:.2f} x {expected_height:.2f} um")
+    if abs(round(height * units) - 2 * round(width * units)) > 1:
+        faults.append(f"die height is {height / width:.4f} times its width, not 2")
+    margin = float(settings["core_margin"])
+    margins = [core[0] - die[0], core[1] - die[1], die[2] - core[2], die[3] - core[3]]
+    if any(abs(value - margin) > EDGE_TOLERANCE + 1e-9 for value in margins):
+        faults.append(f"margins are {' '.join(f'{value:.2f}' for value in margins)} um (west, south, east, north), "
+                      f"not {margin:g} um")
     if abs(utilization - target) > UTILIZATION_TOLERANCE:
-        raise CheckFailed(detail)
-    width, height = core[2] - core[0], core[3] - core[1]
-    aspect = float(settings["core_aspect_ratio"])
-    if abs(height / width - aspect) > 0.01:
-        raise CheckFailed(f"{detail}, core {width:.2f} x {height:.2f} um is not {aspect}:1")
-    return f"{detail}, core {width:.2f} x {height:.2f} um"
+        faults.append(f"utilization is more than {100 * UTILIZATION_TOLERANCE:g} point off the target")
+    if faults:
+        raise CheckFailed(f"{detail}; " + "; ".join(faults))
+    return detail
 
 
 def check_keepouts(design, settings, masters):
@@ -510,6 +541,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--settings", required=True, help="the flow's settings file")
     parser.add_argument("--start", required=True, help="DEF of the floorplan with the scan netlist")
+    parser.add_argument("--die", nargs=2, type=float, metavar=("WIDTH", "HEIGHT"),
+                        help="expected die in um, by default die_width and die_height of the settings")
     parser.add_argument("placed", help="DEF of the placed design")
     arguments = parser.parse_args()
 
@@ -519,11 +552,12 @@ def main():
         masters = read_masters(settings)
         start = read_def(arguments.start)
         placed = read_def(arguments.placed)
+        expected_die = arguments.die or (float(settings["die_width"]), float(settings["die_height"]))
     except Exception as error:
         print(f"FAIL inputs: {error}")
         return 1
 
-    checks = [("utilization", lambda: check_utilization(start, settings, masters)),
+    checks = [("outline", lambda: check_outline(start, settings, masters, expected_die)),
               ("keep-outs", lambda: check_keepouts(placed, settings, masters)),
               ("pin sides", lambda: check_pin_sides(placed, settings)),
               ("macro orientation", lambda: check_orientation(placed, settings, masters)),

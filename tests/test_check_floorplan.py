@@ -1,3 +1,4 @@
+import re
 import subprocess
 import sys
 from pathlib import Path
@@ -6,14 +7,21 @@ import pytest
 
 ROOT = Path(__file__).resolve().parent.parent
 CASES = ROOT / "tests" / "cases" / "floorplan"
-CHECKS = ["utilization", "keep-outs", "pin sides", "macro orientation", "scan chains", "routing layers"]
+CHECKS = ["outline", "keep-outs", "pin sides", "macro orientation", "scan chains", "routing layers"]
 
 
-def run_check(placed, start="good.def"):
-    result = subprocess.run(
-        [sys.executable, str(ROOT / "scripts" / "check_floorplan.py"), "--settings", str(ROOT / "flow" / "settings.tcl"),
-         "--start", str(CASES / start), str(CASES / placed)],
-        capture_output=True, text=True, cwd=ROOT)
+def case_die(name):
+    match = re.search(r"^DIEAREA \( 0 0 \) \( (\d+) (\d+) \)", (CASES / name).read_text(), re.M)
+    return [str(int(value) / 1000) for value in match.groups()]
+
+
+# The cases are far smaller than the block, so each run expects the die of its own start DEF.
+def run_check(placed, start="good.def", own_die=True):
+    command = [sys.executable, str(ROOT / "scripts" / "check_floorplan.py"), "--settings",
+               str(ROOT / "flow" / "settings.tcl"), "--start", str(CASES / start), str(CASES / placed)]
+    if own_die:
+        command += ["--die", *case_die(start)]
+    result = subprocess.run(command, capture_output=True, text=True, cwd=ROOT)
     verdicts = {}
     for line in result.stdout.splitlines():
         verdict, _, rest = line.partition(" ")
@@ -21,10 +29,15 @@ def run_check(placed, start="good.def"):
     return result.returncode, verdicts, result.stdout
 
 
+def failed_checks(verdicts):
+    return [name for name, verdict in verdicts.items() if verdict == "FAIL"]
+
+
 def test_good_case_passes():
     code, verdicts, output = run_check("good.def")
     assert code == 0, output
     assert verdicts == {name: "PASS" for name in CHECKS}, output
+    assert "die 98.82 x 197.64 um, core 94.50 x 193.32 um, utilization 51.89%" in output
 
 
 @pytest.mark.parametrize("case, check", [
@@ -40,13 +53,27 @@ def test_bad_case_fails_its_check(case, check):
     code, verdicts, output = run_check(case)
     assert code == 1, output
     assert verdicts[check] == "FAIL", output
-    assert [name for name, verdict in verdicts.items() if verdict == "FAIL"] == [check], output
+    assert failed_checks(verdicts) == [check], output
 
 
-def test_bad_utilization_fails():
-    code, verdicts, output = run_check("good.def", start="bad_utilization.def")
+@pytest.mark.parametrize("start, fault", [
+    ("bad_aspect.def", "die height is 2.0027 times its width, not 2"),
+    ("bad_margin.def", "margins are 2.16 2.16 2.43 2.70 um (west, south, east, north), not 2.16 um"),
+    ("bad_utilization.def", "utilization is more than 0.5 point off the target"),
+])
+def test_bad_outline_fails(start, fault):
+    code, verdicts, output = run_check("good.def", start=start)
     assert code == 1, output
-    assert verdicts["utilization"] == "FAIL", output
+    assert failed_checks(verdicts) == ["outline"], output
+    outline_line = next(line for line in output.splitlines() if line.startswith("FAIL outline:"))
+    assert outline_line.split("; ")[1:] == [fault], output
+
+
+def test_die_comes_from_settings():
+    code, verdicts, output = run_check("good.def", own_die=False)
+    assert code == 1, output
+    assert failed_checks(verdicts) == ["outline"], output
+    assert "die is not the expected 132.57 x 265.14 um" in output
 
 
 def test_missing_input_fails():

@@ -163,17 +163,23 @@ def test_outline_passes_on_good_layout():
     code, verdicts, output = outline("outline_good.def", "outline_good.def")
     assert code == 0, output
     assert failed_items(verdicts) == [], output
+    assert len(verdicts) == 6, output
+    assert ("die 18.36 x 36.72 um (674.2 um2), core 14.04 x 32.40 um, margins 2.16 um, utilization 52.26%"
+            in output), output
 
 
-@pytest.mark.parametrize("floorplan, final, failing", [
-    ("outline_good.def", "outline_bad_pin_side.def", ["outline", "pin sides"]),
-    ("outline_bad_utilization.def", "outline_good.def", ["outline", "utilization"]),
-    ("outline_bad_aspect.def", "outline_bad_aspect.def", ["core", "outline", "utilization"]),
+@pytest.mark.parametrize("floorplan, final, failing, message", [
+    ("outline_good.def", "outline_bad_pin_side.def", ["outline", "pin sides"], "s_axis_tvalid is on east"),
+    ("outline_bad_utilization.def", "outline_good.def", ["outline", "utilization"], "54.66% at the floorplan"),
+    ("outline_bad_aspect.def", "outline_bad_aspect.def", ["die", "outline"], "height +270 dbu from twice the width"),
+    ("outline_bad_margin.def", "outline_bad_margin.def", ["core", "outline"], "margins 2.16 2.16 2.43 2.70 um"),
+    ("outline_good.def", "outline_bad_resized.def", ["floorplan", "outline"], "moved or resized"),
 ])
-def test_outline_fails_on_bad_layout(floorplan, final, failing):
+def test_outline_fails_on_bad_layout(floorplan, final, failing, message):
     code, verdicts, output = outline(floorplan, final)
     assert code == 1, output
     assert failed_items(verdicts) == failing, output
+    assert message in output, output
 
 
 def test_outline_fails_without_layout():

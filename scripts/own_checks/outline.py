@@ -8,6 +8,8 @@ from pathlib import Path
 
 HERE = Path(__file__).resolve().parent
 FLOORPLAN_CHECK = HERE.parent / "check_floorplan.py"
+sys.path.insert(0, str(HERE.parent))
+from check_floorplan import read_settings  # noqa: E402
 
 
 class CheckFailed(Exception):
@@ -44,7 +46,7 @@ def read_outline(path):
         raise CheckFailed(f"{path} has a single row")
     row_height = min(upper - lower for lower, upper in zip(heights, heights[1:]))
     core = [min(x for x, _, _ in rows), heights[0], max(end for _, _, end in rows), heights[-1] + row_height]
-    return [value / units for value in die], [value / units for value in core]
+    return units, [value / units for value in die], [value / units for value in core]
 
 
 # FLOORPLAN CHECK
@@ -66,41 +68,49 @@ def main():
     parser.add_argument("--settings", required=True)
     parser.add_argument("--floorplan", required=True, help="DEF of the floorplan with the scan netlist")
     parser.add_argument("--final", required=True, help="DEF of the finished layout")
-    parser.add_argument("--aspect", type=float, default=2.0, help="core height over width")
-    parser.add_argument("--aspect-tolerance", type=float, default=0.01, help="fraction of the aspect")
     parser.add_argument("--utilization", type=float, default=52.0, help="percent")
-    parser.add_argument("--utilization-tolerance", type=float, default=1.0, help="points")
+    parser.add_argument("--utilization-tolerance", type=float, default=0.5, help="points")
     arguments = parser.parse_args()
 
     results = []
     try:
-        die, core = read_outline(arguments.final)
-        start_die, start_core = read_outline(arguments.floorplan)
+        margin = float(read_settings(arguments.settings)["core_margin"])
+        units, die, core = read_outline(arguments.final)
+        _, start_die, start_core = read_outline(arguments.floorplan)
         lines = floorplan_lines(arguments.settings, arguments.floorplan, arguments.final)
-    except (CheckFailed, OSError, ValueError, IndexError) as error:
+    except (CheckFailed, OSError, ValueError, IndexError, KeyError) as error:
         print(f"FAIL outline: could not run ({error})")
         return 1
 
-    # Core aspect
-    width, height = core[2] - core[0], core[3] - core[1]
-    aspect = height / width
-    good = abs(aspect / arguments.aspect - 1) <= arguments.aspect_tolerance
+    # Die
+    width, height = die[2] - die[0], die[3] - die[1]
+    excess = round(height * units) - 2 * round(width * units)
+    good = abs(excess) <= 1
     results.append(good)
-    print(f"{'PASS' if good else 'FAIL'} core: {width:.2f} x {height:.2f} um, height / width {aspect:.4f} "
-          f"(target {arguments.aspect:g} within {100 * arguments.aspect_tolerance:g}%)")
+    print(f"{'PASS' if good else 'FAIL'} die: {width:.2f} x {height:.2f} um, {height / width:.4f}:1, "
+          f"height {excess:+d} dbu from twice the width (target 2:1 within 1 dbu)")
 
-    # Die around the core
+    # Core and margins
+    core_width, core_height = core[2] - core[0], core[3] - core[1]
     margins = [core[0] - die[0], core[1] - die[1], die[2] - core[2], die[3] - core[3]]
-    same = max(margins) - min(margins) <= 0.01 and min(margins) >= 0 and start_die == die and start_core == core
-    results.append(same)
-    print(f"{'PASS' if same else 'FAIL'} die: {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um, "
-          f"height / width {(die[3] - die[1]) / (die[2] - die[0]):.4f}, margins "
-          f"{' '.join(f'{m:.2f}' for m in margins)} um"
-          + ("" if start_die == die and start_core == core else ", outline differs from the floorplan"))
+    good = all(abs(value - margin) <= 0.01 + 1e-9 for value in margins)
+    results.append(good)
+    print(f"{'PASS' if good else 'FAIL'} core: {core_width:.2f} x {core_height:.2f} um, margins "
+          f"{' '.join(f'{value:.2f}' for value in margins)} um (west, south, east, north), target {margin:g} um")
+
+    # Same outline as the floorplan
+    good = start_die == die and start_core == core
+    results.append(good)
+    if good:
+        print("PASS floorplan: die and core the same as at the floorplan")
+    else:
+        print(f"FAIL floorplan: die {start_die[2] - start_die[0]:.2f} x {start_die[3] - start_die[1]:.2f} um and core "
+              f"{start_core[2] - start_core[0]:.2f} x {start_core[3] - start_core[1]:.2f} um at the floorplan, "
+              f"moved or resized since")
 
     # Starting utilization
-    verdict, detail = lines.get("utilization", ("FAIL", "not reported"))
-    match = re.match(r"([\d.]+)% of", detail)
+    verdict, detail = lines.get("outline", ("FAIL", "not reported"))
+    match = re.search(r"utilization ([\d.]+)%", detail)
     if match:
         utilization = float(match.group(1))
         good = abs(utilization - arguments.utilization) <= arguments.utilization_tolerance
@@ -116,7 +126,11 @@ def main():
     results.append(verdict == "PASS")
     print(f"{verdict} pin sides: {detail}")
 
-    summary = f"core {width:.2f} x {height:.2f} um ({aspect:.3f}:1)"
+    margin_text = sorted({f"{value:.2f}" for value in margins})
+    if len(margin_text) > 1:
+        margin_text = [f"{value:.2f}" for value in margins]
+    summary = (f"die {width:.2f} x {height:.2f} um ({width * height:.1f} um2), core {core_width:.2f} x "
+               f"{core_height:.2f} um, margins {' '.join(margin_text)} um")
     if match:
         summary += f", utilization {utilization:.2f}%"
     if not all(results):
