@@ -102,3 +102,21 @@ eco-signoff: $(ECO_FINAL_FILES) $(ECO_RESULTS)/final.gds $(ECO_SYNTH_NETLIST)
 	signoff run signoff/occ_eco.toml -j 8 --out build/signoff/occ_eco
 
 .PHONY: eco-source eco-synth eco eco-test eco-own-checks eco-signoff
+
+# PICTURE
+# The routed ECO layout with its new cells marked in red.
+ECO_MARK := eco_* *tie_labels* regs.tie_previous*
+
+$(ECO_REPORTS)/final.png: $(ECO_RESULTS)/final.def flow/picture.tcl flow/settings.tcl
+	@mkdir -p $(ECO_REPORTS) $(ECO_LOGS)
+	QT_QPA_PLATFORM=offscreen $(ECO_ENV) PICTURE_DEF=$< PICTURE_PNG=$(ECO_REPORTS)/final_plain.png \
+		PICTURE_MARKS=$(ECO_REPORTS)/final.marks PICTURE_MARK='$(ECO_MARK)' \
+		$(OPENROAD) -no_splash -exit flow/picture.tcl > $(ECO_LOGS)/picture_final.log 2>&1 \
+		|| { tail -n 30 $(ECO_LOGS)/picture_final.log; exit 1; }
+	@test -s $(ECO_REPORTS)/final.marks
+	convert $(ECO_REPORTS)/final_plain.png -fill 'rgba(255,0,0,0.35)' -stroke red -strokewidth 3 \
+		-draw "$$(cat $(ECO_REPORTS)/final.marks)" $@
+
+eco-picture: $(ECO_REPORTS)/final.png
+
+.PHONY: eco-picture

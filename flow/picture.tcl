@@ -9,5 +9,37 @@ foreach master [list $above_store_master $bank_master $regfile_master] {
 }
 read_def $::env(PICTURE_DEF)
 
-save_image -resolution 0.1 -display_option {Layers/M5 false} -display_option {Layers/M6 false} -display_option {Layers/M7 false} -display_option {Layers/M8 false} -display_option {Layers/M9 false} $::env(PICTURE_PNG)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set resolution 0.1
+set die_box [list [expr {double([$die xMin]) / $dbu}] [expr {double([$die yMin]) / $dbu}] \
+  [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]]
+
+save_image -area $die_box -resolution $resolution -display_option {Layers/M5 false} -display_option {Layers/M6 false} \
+  -display_option {Layers/M7 false} -display_option {Layers/M8 false} -display_option {Layers/M9 false} $::env(PICTURE_PNG)
+
+# MARKED CELLS
+# The picture is drawn without a GUI session, where nothing can be selected, so
+# the marks go into a list of circles in picture pixels for the image tool.
+if {[info exists ::env(PICTURE_MARKS)]} {
+  set radius [expr {2.0 / $resolution}]
+  set marks [open $::env(PICTURE_MARKS) w]
+  set count 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    foreach pattern $::env(PICTURE_MARK) {
+      if {[string match $pattern $name]} {
+        set box [$inst getBBox]
+        set x [expr {(([$box xMin] + [$box xMax]) / 2.0 / $dbu - [lindex $die_box 0]) / $resolution}]
+        set y [expr {([lindex $die_box 3] - ([$box yMin] + [$box yMax]) / 2.0 / $dbu) / $resolution}]
+        puts $marks [format "circle %.0f,%.0f %.0f,%.0f" $x $y [expr {$x + $radius}] $y]
+        incr count
+        break
+      }
+    }
+  }
+  close $marks
+  puts "picture: $count cells marked"
+}
 exit
