@@ -132,12 +132,16 @@ signoff-function:
 signoff-early: $(RESULTS)/5_place.def
 	signoff run signoff/$(DESIGN).toml -j 8 --early $(RESULTS)/5_place.def --out build/signoff/early
 
-# The own checks run even when the sign-off command fails, and either failure fails the target.
-signoff: final views picture-final $(SYNTH_NETLIST) eco eco-synth
+# The own checks run even when the sign-off command fails, and either failure
+# fails the target. RECORD=1 writes the figures of both runs to runs/signoff.csv.
+SIGNOFF_JOBS ?= 8
+SIGNOFF_FLAGS := -j $(SIGNOFF_JOBS) $(if $(filter 1,$(RECORD)),--record)
+
+signoff: final views picture-final $(SYNTH_NETLIST) eco eco-synth eco-picture
 	status=0; \
-	signoff run signoff/$(DESIGN).toml -j 8 --out build/signoff/$(DESIGN) || status=1; \
+	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN) || status=1; \
 	$(MAKE) own-checks || status=1; \
-	signoff run signoff/$(DESIGN)_eco.toml -j 8 --out build/signoff/$(DESIGN)_eco || status=1; \
+	signoff run signoff/$(DESIGN)_eco.toml $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN)_eco || status=1; \
 	$(MAKE) eco-own-checks || status=1; \
 	exit $$status
 

@@ -56,7 +56,7 @@ Test references name the testbench runs (``+test=...``), the unit benches in ``t
    * - R8
      - Medium
      - ECO on, previous label 3, costs {5, 9, 5, 8}. The root ties 5 against 5 and "prefer the side holding the previous label" gives 2, where the rule gives 0. The enable also needed three flops under per-frame sampling, and the block's old label was not present at the argmin.
-     - The root prefers the right side on a tie only when the previous label is the right pair's winner (carried in as in S2). The enable is one static bit, and the row register gives the block's old label at a fixed tap.
+     - The root prefers the right side on a tie only when the previous label is the right pair's winner (carried in as in S2). The enable is one static bit. The block's old label leaves the row register at its bottom slot (7, and 8 in lane 0) that many cycles before the first level and the root of the argmin need it, and the frozen netlist has no register below that slot, so no fixed tap holds it. The ECO extends each lane's row register by a delay line of that many 2-bit stages, loaded from the bottom slot while the enable is set: 58 new flops over the four lanes (16 in lane 0 and 14 in each other lane).
      - ECO revision ``+test=directed`` (tie cases, this one included), ``tests/test_model.py`` (ECO tie rule)
    * - S1
      - High

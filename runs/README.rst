@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run that decided something. WNS and TNS are setup at the SS corner, hold is the worst of SS and FF, and area is the standard-cell area with the utilization of the core (cells and macros).
+Each row is one run that decided something. WNS and TNS are setup at the SS corner, hold is the worst of SS and FF, cell area is the standard-cell area without macros, and utilization is cells and macros over the core area.
 Overflow is global-route overflow and DRC the router's markers.
 
 .. list-table::
@@ -15,7 +15,8 @@ Overflow is global-route overflow and DRC the router's markers.
      - Hold (ps)
      - Overflow
      - DRC
-     - Area
+     - Cell area (um2)
+     - Utilization (%)
    * - Synthesis, LANES 4 and 2
      - `synth_lanes.rst <synth_lanes.rst>`_
      - synthesis
@@ -24,7 +25,8 @@ Overflow is global-route overflow and DRC the router's markers.
      - -
      - -
      - -
-     - 7,057 um2 (LANES 4)
+     - 7,057 (LANES 4)
+     - -
    * - Placement, free ``scan_en`` with both budgets
      - `place_scan_enable.rst <place_scan_enable.rst>`_
      - placement
@@ -33,7 +35,8 @@ Overflow is global-route overflow and DRC the router's markers.
      - -
      - -
      - -
-     - 53%
+     - -
+     - 53
    * - Placement, ``scan_en`` held
      - `place_scan_enable.rst <place_scan_enable.rst>`_
      - placement
@@ -42,7 +45,8 @@ Overflow is global-route overflow and DRC the router's markers.
      - -
      - -
      - -
-     - 17,592 um2, 53%
+     - 8,119
+     - 52.6
    * - First mutant run
      - `mutants_first.rst <mutants_first.rst>`_
      - RTL
@@ -52,7 +56,8 @@ Overflow is global-route overflow and DRC the router's markers.
      - -
      - -
      - -
-   * - ECO trial
+     - -
+   * - ECO trial, +275 cells
      - `eco_trial.rst <eco_trial.rst>`_
      - synthesis
      - -
@@ -60,7 +65,8 @@ Overflow is global-route overflow and DRC the router's markers.
      - -
      - -
      - -
-     - +275 cells
+     - -
+     - -
    * - Sign-off run 1
      - `route_first.rst <route_first.rst>`_
      - sign-off
@@ -69,7 +75,8 @@ Overflow is global-route overflow and DRC the router's markers.
      - +0.13
      - 0
      - 0
-     - 54%
+     - -
+     - 54
    * - Sign-off run 4
      - `route_first.rst <route_first.rst>`_
      - sign-off
@@ -78,7 +85,8 @@ Overflow is global-route overflow and DRC the router's markers.
      - +9.0
      - 0
      - 0
-     - 17,924 um2, 54%
+     - 8,451
+     - 53.6
    * - Whole sign-off, first pass
      - `signoff_first_pass.rst <signoff_first_pass.rst>`_
      - sign-off (SIGNOFF PASS, own reset check failed)
@@ -87,7 +95,8 @@ Overflow is global-route overflow and DRC the router's markers.
      - +9.0
      - 0
      - 0
-     - 8,319 um2, 53.6%
+     - 8,319
+     - 53.6
    * - Whole sign-off after the reset fixes
      - `signoff_final.rst <signoff_final.rst>`_
      - sign-off (SIGNOFF PASS, own checks pass)
@@ -96,7 +105,8 @@ Overflow is global-route overflow and DRC the router's markers.
      - +9.3
      - 0
      - 0
-     - 8,243 um2, 53.4%
+     - 8,243
+     - 53.4
    * - ECO on the routed base
      - `eco.rst <eco.rst>`_
      - sign-off of the ECO revision (SIGNOFF PASS, own checks pass)
