@@ -84,18 +84,31 @@ $(RESULTS)/final.gds: $(RESULTS)/final_gds.sums
 		|| { tail -n 30 $(LOGS)/gds.log; exit 1; }
 
 # HAND-OFF VIEWS
+# A timing model for each corner and an SDC for each mode, all written from the
+# sign-off's constraints.
 VIEWS := $(RESULTS)/views
 VIEW_SCENES := ss ff
-VIEW_FILES := $(addprefix $(VIEWS)/$(DESIGN),.lef .v .spef .sdc $(foreach scene,$(VIEW_SCENES),_$(scene).lib))
+VIEW_MODES := func shift
+VIEW_FILES := $(addprefix $(VIEWS)/$(DESIGN),.lef .v .spef $(foreach scene,$(VIEW_SCENES),_$(scene).lib) \
+	$(foreach mode,$(VIEW_MODES),_$(mode).sdc))
+
+# Arguments: the session environment, the views folder, the log folder.
+define write_views
+	$(if $(PNR),,$(error tools/tools.mk defines no place-and-route command (PNR)))
+	@mkdir -p $(3)
+	for scene in $(VIEW_SCENES); do \
+		VIEW_SCENE=$$scene VIEWS_DIR=$(2) $(1) $(PNR) flow/views.tcl > $(3)/views_$$scene.log 2>&1 \
+			|| { tail -n 30 $(3)/views_$$scene.log; exit 1; }; \
+	done
+	for mode in $(VIEW_MODES); do \
+		VIEW_MODE=$$mode VIEWS_DIR=$(2) $(1) SDC_FILE=constraints/$(DESIGN)_$$mode.sdc $(PNR) flow/views.tcl \
+			> $(3)/views_$$mode.log 2>&1 || { tail -n 30 $(3)/views_$$mode.log; exit 1; }; \
+	done
+endef
 
 $(RESULTS)/views.sums: $(RESULTS)/9_final.odb $(RESULTS)/final.spef $(SDC_FILES) flow/views.tcl $(FLOW_COMMON)
 $(VIEW_FILES) &: $(RESULTS)/views.sums
-	$(if $(PNR),,$(error tools/tools.mk defines no place-and-route command (PNR)))
-	@mkdir -p $(LOGS)
-	for scene in $(VIEW_SCENES); do \
-		VIEW_SCENE=$$scene $(FLOW_ENV) $(PNR) flow/views.tcl > $(LOGS)/views_$$scene.log 2>&1 \
-			|| { tail -n 30 $(LOGS)/views_$$scene.log; exit 1; }; \
-	done
+	$(call write_views,$(FLOW_ENV),$(VIEWS),$(LOGS))
 
 cts: $(RESULTS)/6_cts.odb
 route: $(RESULTS)/8_route.odb
@@ -153,3 +166,4 @@ test:
 
 .PHONY: cts route final views picture-final signoff
 include eco/eco.mk
+include flow/handoff.mk

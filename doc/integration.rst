@@ -2,9 +2,9 @@
 Cerveteri-OCC integration notes
 ===============================
 
-Cerveteri-OCC is delivered as a hard macro of about 122 x 244 um (estimate until the outline is frozen) that sits between the motion estimator and the interpolator.
+Cerveteri-OCC is delivered as a hard macro of 132.57 x 265.14 um that sits between the motion estimator and the interpolator.
 It ships in two revisions with the same outline, pins and supply, and both are signed off against the same limits.
-The port list, port budgets and registers are in *Cerveteri-OCC ports and registers*, and the sizes behind these notes are derived in *Cerveteri-OCC specification*.
+The port list, port budgets and registers are in *Cerveteri-OCC ports and registers*, and the outline and the other sizes behind these notes are derived in *Cerveteri-OCC specification*.
 
 Clocks
 ======
@@ -30,7 +30,8 @@ Clocks
      - Both pins
      - Both clocks run at 100 MHz during scan shift
 
-Inside the block the ``clk_core`` insertion delay is at most 350 ps and the skew at most 80 ps at every corner, and the block's timing views give the actual insertion.
+Inside the block the ``clk_core`` insertion delay is at most 350 ps and the skew at most 80 ps at every corner, and the block's timing models give the actual insertion.
+The sign-off of commit d90d62b measured a mean ``clk_core`` arrival at the registers of 267 ps at SS and 163 ps at FF.
 The estimator's and interpolator's registers on the two streams must be clocked at that arrival, because the port budgets count from the mean clock arrival at the block's registers.
 
 Both clocks must run during a reset.
@@ -48,6 +49,19 @@ The block discards beats until the next frame start, and the frame in progress i
 The interpolator must resynchronize on ``m_axis_tuser``, because the tile that was being output when the reset came ends without ``m_axis_tlast``.
 
 During ``rst_reg_n`` the register master must hold ``reg_req`` low, and it starts a new request only after the reset has ended and ``reg_ack`` is low.
+
+Scan
+====
+
+The block has full scan in eight chains, and chain k runs from ``scan_in[k]`` to ``scan_out[k]``.
+Chain 7 holds exactly the ``clk_reg`` flops, and chains 0 to 6 share the ``clk_core`` flops.
+The chain report in each hand-off gives every chain's clock, length and end flops.
+ASAP7's scan flop has only an inverted output, so the data inverts from stage to stage along a chain.
+
+For shift, the tester drives ``scan_en`` and ``scan_mode`` high, runs both clocks at 100 MHz and holds both resets high.
+``scan_mode`` hands the raw reset ports to every flop and opens every clock gate.
+In functional mode both signals must be low, and the functional constraints and timing models hold them at 0.
+Chains 0 to 6 take the input stream's port budget on ``clk_core``, and chain 7 takes the register port's on ``clk_reg``.
 
 Pins and routing
 ================
@@ -67,16 +81,16 @@ Supply
 The block has one supply pair, VDD and VSS, whose pins are the block's M9 straps.
 The SoC feeds them from bumps above the block or by joining its M9 grid to them at the block edge.
 The specification's IR-drop limit of 3% per rail is shared between the levels, whose drops add.
-The block grid takes 2.5% (it read 2.26% at sign-off) and the SoC's grid and bumps may drop 0.5% down to the block's M9 straps.
-The block draws 90.4 mW on the sustained workload (62.5 mW of it in the SRAMs, from their views and the specification's figures).
+The block grid takes 2.5% and the SoC's grid and bumps may drop 0.5% down to the block's M9 straps.
+The sign-off of commit d90d62b read 2.01% on VDD and 2.26% on VSS for the block, fed at its M9 pins with ideal supplies.
+In that run the block drew 89.9 mW on the workload, 62.5 mW of it in the SRAMs, whose power is the specification's figure for each macro plus the internal power of its view.
 
 What the SoC provides
 =====================
 
 * ``clk_core`` at 1.0 GHz and ``clk_reg`` at up to 100 MHz, running through reset.
 * The two resets, each held for its minimum length.
-* ``scan_en`` and ``scan_mode`` low in functional mode.
-  For test, eight scan chains (chain 7 on ``clk_reg``) shift at 100 MHz on both clocks with both signals high.
+* ``scan_en`` and ``scan_mode`` low in functional mode, and driven for test as section Scan describes.
 * An input stream with TUSER exactly on a frame's first beat and TLAST exactly on each tile's last beat.
 * An output sink that accepts ``m_axis_tvalid`` falling without a transfer when the core reset asserts.
 * A register master that follows the four-phase handshake and waits for each edge of ``reg_ack``.
@@ -120,7 +134,7 @@ The change awaits the picture-quality review, so both revisions are delivered an
      - Same as the base
    * - Cells added or moved
      -
-     - At most 500, and the new flop joins an existing clock leaf and scan chain
+     - At most 500, and the new flops join existing clock leaves and scan chains
 
 TIE_PREVIOUS may be changed only while STATUS.IDLE reads 1, between a frame's last output beat and the next frame's first input beat, with the input held off until the write is acknowledged.
 The estimator and the register master must be sequenced to allow that pause.
@@ -128,4 +142,66 @@ The estimator and the register master must be sequenced to allow that pause.
 Hand-off
 ========
 
-For each revision we deliver the GDS, LEF, Liberty views for each sign-off corner, the routed netlist, SPEF, the constraints of both modes (function and scan shift), and the timing and IR-drop reports.
+Each revision is handed over as one folder, ``build/handoff/occ/`` for the base and ``build/handoff/occ_eco/`` for the ECO, which ``make handoff`` assembles.
+The cell is called ``occ`` in both, and a MANIFEST lists every file with its SHA-256.
+A folder is written only when the revision's last sign-off run passed and recorded the same SHA-256 for the GDS and DEF as the files at hand, so the views and reports belong to the layout that sign-off judged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 40 34
+
+   * - File
+     - Contents
+     - Checked by
+   * - ``occ.gds``
+     - The routed block with the cells' layouts merged in
+     - Sign-off (DRC, LVS, routing, supply grid and IR drop on this GDS and its DEF)
+   * - ``occ.lef``
+     - Abstract with the pins, and every layer in use blocked over the die
+     - Not checked itself. It is written from the database whose DEF sign-off judged, and the own outline script checks the pins on that DEF
+   * - ``occ_ss.lib``, ``occ_ff.lib``
+     - Timing models in functional mode at SS (0.63 V, 100 C) and FF (0.77 V, 0 C)
+     - Not checked
+   * - ``occ.v``
+     - Routed netlist, fill and tap cells included
+     - Not checked itself. Sign-off's equivalence checks prove the netlist that it takes from the same layout
+   * - ``occ.spef``
+     - Parasitics extracted at the end of the layout flow
+     - Not checked. Sign-off extracts its own
+   * - ``occ_func.sdc``, ``occ_shift.sdc``
+     - The constraints of each mode as the timer holds them, in plain SDC
+     - The hand-off target, as described below. Sign-off times the committed constraints that they are written from
+   * - ``reports/timing/``
+     - Sign-off's setup and hold reports with the worst paths, for both modes at SS, TT and FF
+     - Sign-off
+   * - ``reports/ir/``
+     - Sign-off's static IR drop for each rail
+     - Sign-off
+   * - ``reports/report.json``, ``reports/signoff.txt``
+     - Sign-off's verdict, and every check with its items and figures, among them power on the workload and clock insertion and skew (``signoff.txt`` lists the same as text)
+     - Sign-off
+   * - ``reports/scan_chains.rpt``
+     - The chains as the layout stitched them
+     - The own scan shift simulation, which shifts through the chains that it lists
+
+The timing models are written one corner a session, because with both corners loaded the fast model would take the slow clock-to-output and hide hold misses at the top.
+They come from the functional constraints without the ``set_driving_cell`` lines, since the model would count the clock port's driving cell into every arc.
+``scan_en`` and ``scan_mode`` are held at 0, so they have no arcs, and scan is timed with the netlist, the SPEF and ``occ_shift.sdc``.
+The model writer leaves out exceptions with ``-through`` or ``-to``.
+Here these are the register port's crossings, which run between registers inside the block and have no arc in the model.
+
+Each SDC is written from a session that read that mode's committed constraints on the final database, with the clock tree built, the parasitics loaded and SS and FF loaded together.
+The port budgets therefore count from a reference pin, the register nearest the mean clock arrival at both corners, and the file sources nothing.
+Sign-off reads the same constraints one corner at a time and may pick another register near the mean at each corner.
+The driving cells name no library, so each file also reads with one corner's libraries alone.
+The layout itself leaves ``scan_en`` free under a setup false path, so that the shift paths get hold repair too, and no hand-off file is written with that setting.
+The hand-off target fails if an SDC sources another file, if ``occ_func.sdc`` does not hold ``scan_en`` at 0 or if it has an exception on ``scan_en``.
+
+What was not checked
+--------------------
+
+* The timing models, the LEF, the netlist and the SPEF are not compared with the signed-off layout by any check, as the table shows.
+* There is no model at TT and none of shift mode.
+* The SRAMs have typical timing views only. They carry a 10% derate at every corner, so slack on paths through them is an estimate, and their power, and with it the IR drop, is an estimate too.
+* IR drop is static and assumes ideal supplies at the block's M9 pins, so the SoC's own 0.5% must be shown at the top.
+* The own checks (scan shift, reset simulation, clock insertion and skew over every sink, SLVT share, outline and pins) run on the same layout folders, but their results are not tied to the handed GDS by a checksum.

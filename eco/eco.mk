@@ -5,7 +5,6 @@ ECO_LOGS := $(ECO_RESULTS)/logs
 ECO_SOURCE := $(ECO_RESULTS)/source
 ECO_DESIGN := designs/occ_eco.json
 ECO_PATCHES := eco/tie_previous.patch eco/tie_previous_tests.patch
-ECO_VIEW_SCENES := ss ff
 ECO_ENV := RESULTS_DIR=$(ECO_RESULTS) REPORTS_DIR=$(ECO_REPORTS) BASE_RESULTS_DIR=$(RESULTS) \
 	SDC_FILE=$(SDC_FILE) SCAN_ENABLE_FREE=$(SCAN_ENABLE_FREE)
 
@@ -65,15 +64,14 @@ $(ECO_RESULTS)/final.gds: $(ECO_RESULTS)/final_gds.sums
 		|| { tail -n 30 $(ECO_LOGS)/gds.log; exit 1; }
 
 # HAND-OFF VIEWS
-ECO_VIEW_FILES := $(addprefix $(ECO_RESULTS)/views/$(DESIGN),.lef .v .spef .sdc $(foreach scene,$(ECO_VIEW_SCENES),_$(scene).lib))
+# The same sessions as the base's, on the ECO database.
+ECO_VIEWS := $(ECO_RESULTS)/views
+ECO_VIEW_FILES := $(addprefix $(ECO_VIEWS)/$(DESIGN),.lef .v .spef $(foreach scene,$(VIEW_SCENES),_$(scene).lib) \
+	$(foreach mode,$(VIEW_MODES),_$(mode).sdc))
 
 $(ECO_RESULTS)/views.sums: $(ECO_RESULTS)/9_final.odb $(ECO_RESULTS)/final.spef $(SDC_FILES) flow/views.tcl $(FLOW_COMMON)
 $(ECO_VIEW_FILES) &: $(ECO_RESULTS)/views.sums
-	@mkdir -p $(ECO_LOGS)
-	for scene in $(ECO_VIEW_SCENES); do \
-		VIEW_SCENE=$$scene $(ECO_ENV) $(PNR) flow/views.tcl > $(ECO_LOGS)/views_$$scene.log 2>&1 \
-			|| { tail -n 30 $(ECO_LOGS)/views_$$scene.log; exit 1; }; \
-	done
+	$(call write_views,$(ECO_ENV),$(ECO_VIEWS),$(ECO_LOGS))
 
 eco: $(ECO_RESULTS)/final.def $(ECO_RESULTS)/final.gds $(ECO_VIEW_FILES)
 

@@ -1,0 +1,101 @@
+# HAND-OFF
+# A revision is handed off only from a sign-off run that passed and judged the
+# same GDS and DEF.
+HANDOFF ?= build/handoff
+SIGNOFF_RUNS ?= build/signoff
+SIGNOFF_REPORTS := report.json ir/VDD.log ir/VSS.log \
+	$(foreach mode,func shift,$(foreach corner,SS FF TT,$(foreach check,setup hold,timing/$(mode)/$(corner)/$(check).rpt)))
+
+# BASE REVISION
+BASE_HANDOFF := $(HANDOFF)/$(DESIGN)
+$(BASE_HANDOFF).sums $(BASE_HANDOFF)/MANIFEST: REVISION_RESULTS := $(RESULTS)
+$(BASE_HANDOFF).sums $(BASE_HANDOFF)/MANIFEST: REVISION_VIEWS := $(VIEWS)
+$(BASE_HANDOFF).sums $(BASE_HANDOFF)/MANIFEST: REVISION_SIGNOFF := $(SIGNOFF_RUNS)/$(DESIGN)
+$(BASE_HANDOFF).sums: $(VIEW_FILES) $(RESULTS)/final.gds $(RESULTS)/final.def
+
+# ECO REVISION
+ECO_HANDOFF := $(HANDOFF)/$(DESIGN)_eco
+$(ECO_HANDOFF).sums $(ECO_HANDOFF)/MANIFEST: REVISION_RESULTS := $(ECO_RESULTS)
+$(ECO_HANDOFF).sums $(ECO_HANDOFF)/MANIFEST: REVISION_VIEWS := $(ECO_VIEWS)
+$(ECO_HANDOFF).sums $(ECO_HANDOFF)/MANIFEST: REVISION_SIGNOFF := $(SIGNOFF_RUNS)/$(DESIGN)_eco
+$(ECO_HANDOFF).sums: $(ECO_VIEW_FILES) $(ECO_RESULTS)/final.gds $(ECO_RESULTS)/final.def
+
+# INPUT SUMS
+# The sign-off reports and the scan chain report are not made here, so they
+# are checked for rather than named as prerequisites.
+$(HANDOFF)/%.sums: FORCE
+	@mkdir -p $(@D)
+	@for report in $(addprefix $(REVISION_SIGNOFF)/,$(SIGNOFF_REPORTS)) $(REVISION_RESULTS)/reports/scan_chains.rpt; do \
+		test -s $$report || { rm -rf $(@D)/$*; echo "handoff: $* has no $$report, so it cannot be handed off"; exit 1; }; \
+	done
+	@{ sha256sum $(filter-out FORCE,$^) $(addprefix $(REVISION_SIGNOFF)/,$(SIGNOFF_REPORTS)) \
+		$(REVISION_RESULTS)/reports/scan_chains.rpt flow/handoff.mk; } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+
+# SIGN-OFF SUMMARY
+# Power on the workload and the clock insertion and skew stand only in the
+# run's report.json, so every check's items and figures are listed as text.
+define signoff_summary
+import json, sys
+run = json.load(open(sys.argv[1]))
+print("verdict", run["verdict"])
+for name, check in run["checks"].items():
+    print()
+    print(name, check["status"])
+    for item in check.get("items", []):
+        print("   ", item["name"], item["status"], item["text"])
+    for note in check.get("notes", []):
+        print("    note:", note)
+print()
+for name, value in run["figures"].items():
+    print(name, value)
+endef
+export signoff_summary
+
+# FOLDER
+# The folder is emptied first, so that a failed check leaves no hand-off of an
+# older layout behind.
+VIEW_NAMES := $(notdir $(VIEW_FILES))
+
+$(HANDOFF)/%/MANIFEST: $(HANDOFF)/%.sums
+	rm -rf $(@D)
+	@verdict=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' $(REVISION_SIGNOFF)/report.json); \
+	if [ "$$verdict" != PASS ]; then \
+		echo "handoff: the sign-off run in $(REVISION_SIGNOFF) gave $$verdict, not PASS"; exit 1; \
+	fi
+	@for layout in final.gds final.def; do \
+		judged=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["inputs"].get(sys.argv[2], "nothing"))' \
+			$(REVISION_SIGNOFF)/report.json $(REVISION_RESULTS)/$$layout); \
+		built=$$(sha256sum < $(REVISION_RESULTS)/$$layout | cut -d ' ' -f 1); \
+		if [ "$$judged" = nothing ]; then \
+			echo "handoff: the sign-off run in $(REVISION_SIGNOFF) did not judge $(REVISION_RESULTS)/$$layout"; exit 1; \
+		elif [ "$$judged" != "$$built" ]; then \
+			echo "handoff: the sign-off run in $(REVISION_SIGNOFF) judged another $(REVISION_RESULTS)/$$layout" \
+				"(sha256 $$judged, the file has $$built), so sign it off again"; \
+			exit 1; \
+		fi; \
+	done
+
+	@# The mode SDCs must stand alone and hold what sign-off timed.
+	@if grep -n -E '^\s*source\s' $(REVISION_VIEWS)/$(DESIGN)_*.sdc; then \
+		echo "handoff: an SDC in $(REVISION_VIEWS) sources another file"; exit 1; \
+	fi
+	@grep -q -F 'set_case_analysis 0 [get_ports {scan_en}]' $(REVISION_VIEWS)/$(DESIGN)_func.sdc \
+		|| { echo "handoff: $(REVISION_VIEWS)/$(DESIGN)_func.sdc does not hold scan_en at 0"; exit 1; }
+	@if sed -e ':join' -e '/\\$$/N' -e 's/\\\n//' -e 't join' $(REVISION_VIEWS)/$(DESIGN)_func.sdc \
+			| grep -E '^set_(false_path|multicycle_path|max_delay|min_delay)\b.*\{scan_en\}'; then \
+		echo "handoff: $(REVISION_VIEWS)/$(DESIGN)_func.sdc has an exception on scan_en"; exit 1; \
+	fi
+
+	mkdir -p $(@D)/reports
+	cp $(REVISION_RESULTS)/final.gds $(@D)/$(DESIGN).gds
+	cp $(addprefix $(REVISION_VIEWS)/,$(VIEW_NAMES)) $(@D)/
+	cd $(REVISION_SIGNOFF) && cp --parents $(SIGNOFF_REPORTS) $(abspath $(@D))/reports/
+	cp $(REVISION_RESULTS)/reports/scan_chains.rpt $(@D)/reports/
+	python3 -c "$$signoff_summary" $(@D)/reports/report.json > $(@D)/reports/signoff.txt
+	cd $(@D) && find . -type f ! -name 'MANIFEST*' -printf '%P\n' | LC_ALL=C sort | xargs sha256sum > MANIFEST.new
+	mv $(@D)/MANIFEST.new $@
+
+handoff: $(BASE_HANDOFF)/MANIFEST $(ECO_HANDOFF)/MANIFEST
+
+.PHONY: handoff
