@@ -158,12 +158,34 @@ signoff: final views picture-final $(SYNTH_NETLIST) eco eco-synth eco-picture
 	$(MAKE) eco-own-checks || status=1; \
 	exit $$status
 
+# WIDER DRC
+# The sign-off's DRC check covers a drawn fifth of the die's 10 um windows.
+# Each further seed draws others in a run of its own, and the window count adds
+# up the die's share that all runs of a revision covered.
+DRC_SEEDS ?= 11 12 13 14
+DRC_JOBS ?= 7
+DRC_RUNS := $(foreach config,$(DESIGN) $(DESIGN)_eco,$(foreach seed,$(DRC_SEEDS),build/signoff/drc_$(config)_s$(seed)/report.json))
+
+build/signoff/drc_$(DESIGN)_s%/report.json: $(RESULTS)/final.gds
+	signoff run signoff/$(DESIGN).toml -j $(DRC_JOBS) --only drc --seed $* --out $(@D)
+
+build/signoff/drc_$(DESIGN)_eco_s%/report.json: $(ECO_RESULTS)/final.gds
+	signoff run signoff/$(DESIGN)_eco.toml -j $(DRC_JOBS) --only drc --seed $* --out $(@D)
+
+drc-seeds: $(DRC_RUNS)
+	status=0; \
+	for config in $(DESIGN) $(DESIGN)_eco; do \
+		$(PYTHON_EXE) scripts/drc_windows.py build/signoff/$$config \
+			$(foreach seed,$(DRC_SEEDS),build/signoff/drc_$${config}_s$(seed)) || status=1; \
+	done; \
+	exit $$status
+
 test:
 	python3 scripts/run_tests.py
 
 .PHONY: all FORCE floorplan pdn place-ci place picture check-floorplan signoff-function \
 	signoff-early test
 
-.PHONY: cts route final views picture-final signoff
+.PHONY: cts route final views picture-final signoff drc-seeds
 include eco/eco.mk
 include flow/handoff.mk
