@@ -58,7 +58,12 @@ def main():
     rows = []
     grid = None
     for run in map(Path, arguments.runs):
-        report = json.loads((run / "report.json").read_text())
+        try:
+            report = json.loads((run / "report.json").read_text())
+        except (OSError, ValueError) as error:
+            print(f"FAIL {run}: no readable report ({error})")
+            failed = True
+            continue
         check = report["checks"].get("drc")
         if check is None or check.get("status") in (None, "not run"):
             print(f"FAIL {run}: the drc check did not run")
