@@ -434,6 +434,10 @@ After release the first transfer can happen in the cycle after the synchronized 
      - ``s_axis_tready`` and ``m_axis_tvalid`` low
      - ``reg_ack`` low
      - All three low
+   * - Output flags
+     - ``m_axis_tlast`` and ``m_axis_tuser`` low from the first core clock edge of the synchronized reset until the first output beat after release
+     - Untouched
+     - As for ``rst_core_n``
    * - Streams
      - Every tile in the block is dropped. The output may end inside a tile without ``m_axis_tlast``. After release the ingest discards beats until a frame start, and the next output beat is the first of a frame, with ``m_axis_tuser``.
      - Untouched
