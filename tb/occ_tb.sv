@@ -1153,6 +1153,22 @@ module occ_tb;
       end
     end
 
+    // core reset at each cycle from a tile's last beat into its relaxation
+    // A checked frame follows every reset. The sweep above cuts each tile it starts, so it cannot
+    // show a reset that leaves state behind for the next relaxation.
+    configuration = plain_configuration(1, 5, 1);
+    apply_configuration(configuration, 1'b1);
+    for (int offset = 0; offset < 16; offset++) begin
+      source_hold_last = 1'b1;
+      queue_frame(configuration, STYLE_RANDOM);
+      while (source_queue.size() > 1 || source_presenting) @(posedge clk_core);
+      source_hold_last = 1'b0;
+      repeat (offset) @(posedge clk_core);
+      wait_core_fraction();
+      core_reset_pulse(minimum_core_reset_ns());
+      run_frames(configuration, STYLE_RANDOM, 1);
+    end
+
     // scan mode passes the raw core reset to the ports at once
     @(posedge clk_core);
     #(core_period_ns * 0.1);
