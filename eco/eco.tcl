@@ -365,7 +365,7 @@ proc clock_branch {net} {
 set branch_of_leaf [dict create]
 set flops_on_branch [dict create]
 set leaf_load [dict create]
-set leaf_sinks [dict create]
+set leaf_driver [dict create]
 foreach inst [$block getInsts] {
   if {[dict exists $is_new [$inst getName]] || ![string match SDF* [[$inst getMaster] getName]]} {
     continue
@@ -374,10 +374,14 @@ foreach inst [$block getInsts] {
   set leaf_name [$leaf getName]
   if {![dict exists $branch_of_leaf $leaf_name]} {
     dict set branch_of_leaf $leaf_name [clock_branch $leaf]
+    foreach iterm [$leaf getITerms] {
+      if {[$iterm isOutputSignal]} {
+        dict set leaf_driver $leaf_name [cell_center [$iterm getInst]]
+      }
+    }
   }
   dict lappend flops_on_branch [dict get $branch_of_leaf $leaf_name] $inst
   dict incr leaf_load $leaf_name
-  dict lappend leaf_sinks $leaf_name [cell_center $inst]
 }
 set leaf_bound [tcl::mathfunc::max {*}[dict values $leaf_load]]
 
@@ -410,9 +414,12 @@ proc distance {from to} {
 
 # CLOCK LEAVES
 # Taking the single nearest leaf piled a lane's new flops onto one buffer, and
-# its slew and arrival moved the whole block's skew. Each new flop takes the
-# least loaded leaf of its branch with a sink within the search radius, and
-# no leaf grows past the largest fanout that the base tree built.
+# its slew and arrival moved the whole block's skew. Nor does a nearby sink
+# serve: some leaves stretch 50 um from their buffer, and a flop added at the
+# far end raised the clock slew by 12 ps. Each new flop takes the least loaded
+# leaf of its branch whose buffer lies within the search distance, else the
+# leaf with the nearest buffer, and no leaf grows past the largest fanout that
+# the base tree built.
 proc key_less {first second} {
   foreach a $first b $second {
     if {$a != $b} {
@@ -422,7 +429,7 @@ proc key_less {first second} {
   return 0
 }
 
-set leaf_radius [expr {10.0 * $dbu}]   ;# about two leaves' spread in the lanes
+set leaf_search [expr {12.0 * $dbu}]   ;# about the reach of a base leaf in the lanes
 set leaf_added [dict create]
 foreach inst $new_flops {
   set name [$inst getName]
@@ -433,8 +440,8 @@ foreach inst $new_flops {
     if {$branch_name ne [dict get $flop_branch $name] || [dict get $leaf_load $leaf_name] >= $leaf_bound} {
       continue
     }
-    set reach [tcl::mathfunc::min {*}[lmap sink [dict get $leaf_sinks $leaf_name] {distance $here $sink}]]
-    if {$reach <= $leaf_radius} {
+    set reach [distance $here [dict get $leaf_driver $leaf_name]]
+    if {$reach <= $leaf_search} {
       set key [list 0 [dict get $leaf_load $leaf_name] $reach]
     } else {
       set key [list 1 $reach 0]
