@@ -158,6 +158,16 @@ signoff: final views picture-final $(SYNTH_NETLIST) eco eco-synth eco-picture
 	$(MAKE) eco-own-checks || status=1; \
 	exit $$status
 
+test:
+	python3 scripts/run_tests.py
+
+.PHONY: all FORCE floorplan pdn place-ci place picture check-floorplan signoff-function \
+	signoff-early test
+
+.PHONY: cts route final views picture-final signoff drc-seeds
+include eco/eco.mk
+include flow/handoff.mk
+
 # WIDER DRC
 # The sign-off's DRC check covers a drawn fifth of the die's 10 um windows.
 # Each further seed draws others in a run of its own, and the window count adds
@@ -179,13 +189,3 @@ drc-seeds: $(DRC_RUNS)
 			$(foreach seed,$(DRC_SEEDS),build/signoff/drc_$${config}_s$(seed)) || status=1; \
 	done; \
 	exit $$status
-
-test:
-	python3 scripts/run_tests.py
-
-.PHONY: all FORCE floorplan pdn place-ci place picture check-floorplan signoff-function \
-	signoff-early test
-
-.PHONY: cts route final views picture-final signoff drc-seeds
-include eco/eco.mk
-include flow/handoff.mk
