@@ -3,12 +3,12 @@ Mutant survivors and the testbench
 
 We drew the sign-off's default mutant set and the sets of seeds 1 to 3 on the current RTL, and the default set once more on the ECO revision.
 A draw follows the RTL's text, so the seed draws have moved since the previous record, and the numbers here are those of the folders below.
-Each run checked the benches, coverage and mutants only (``--only bench,coverage,mutants``, four jobs).
+Each run checked the benches, coverage and mutants only (``--only bench,coverage,mutants``, four jobs, six for the flag check).
 
 One survivor needed a better test, and the testbench now catches it.
 Three survivors change no output in any sequence that keeps the port rules, and we give the reason cycle by cycle below.
-One survivor, the output's clock-gate fix, changes outputs after a reset only in cycles where ``m_axis_tvalid`` is low, which the specification leaves open.
-It would change a transfer only from a power-up state that the testbench cannot set, so it stays a survivor.
+One survivor, the output's clock-gate fix, changes outputs after a reset only in cycles where ``m_axis_tvalid`` is low.
+The specification now fixes the output flags in those cycles, and a check of that rule catches it.
 
 Figures
 -------
@@ -52,9 +52,22 @@ Figures
      - 29/30, 20/20
      - 12
      - ``build/signoff/occ_eco`` (last whole ECO sign-off), ``build/signoff/mut_eco``
+   * - Default, flag check
+     - 29/30, 20/20
+     - 12
+     - 30/30, 20/20
+     - none
+     - ``build/signoff/mut_default``, ``build/signoff/mut12_default``
+   * - Default, ECO revision, flag check
+     - 29/30, 20/20
+     - 12
+     - 30/30, 20/20
+     - none
+     - ``build/signoff/mut_eco``, ``build/signoff/mut12_eco``
 
 The bars are 26 of 30 and 14 of 20.
 Coverage stays at 100% of lines and of branches in every run, and the twelve runs take 11.2 s together (``test=reset_min`` went from 2.3 s to 2.8 s).
+With the flag check they took 13.7 s in ``mut12_default`` and 13.3 s in ``mut12_eco``, while other simulations shared the machine, and ``test=reset_min`` simulates 283 us instead of 239 us.
 
 The seed 1 survivor of the previous record (lane 1's extra label-plane read) is no longer in the seed 1 set.
 It is the same change as default mutant 93.
@@ -146,8 +159,8 @@ Both designs clock lane 1 in every cycle where ``schedule_valid[1]`` is high or 
   The right tap (slot 8), the down tap (slot 7) and the written slots 31 to 62 hold only labels loaded in this relaxation (lower half at 55, upper half at 23) or decided in it.
   The left label of column 0 is a leftover but has weight 0.
 
-Not decided by the specification
---------------------------------
+Caught by the output flag rule
+------------------------------
 
 Default mutant 12, the same in the ECO revision::
 
@@ -178,13 +191,34 @@ An empty head can hold a flag at 1 only by taking it from ``in_flight_last`` or 
 That tile stays pending until the read of its last word, which puts a read in flight in the next cycle, so the gate is open at the first edge of any reset that finds such a flag, and the reset clears it.
 Over the twelve runs the port traces of the base and the mutant differ only in cycles with ``m_axis_tvalid`` low.
 
-*Cerveteri-OCC ports and registers* defines TLAST and TUSER on beats only (section Output stream), and its reset table names only ``s_axis_tready`` and ``m_axis_tvalid``.
-The base itself drives ``m_axis_tlast`` high with ``m_axis_tvalid`` low, in the cycle before a tile's last beat when the read of the last word waits for the lanes, and ``m_axis_tuser`` high in the first cycle of a core reset.
-No rule for the flags while TVALID is low follows from the specification, so we added no test.
-A sentence such as "``m_axis_tlast`` and ``m_axis_tuser`` are low from the end of a core reset until the first beat" would hold for the base and catch the mutant, but it would be a new requirement.
+*Cerveteri-OCC ports and registers* defines TLAST and TUSER on beats (section Output stream).
+Its reset table now has a row for the output flags (section Resets).
+For ``rst_core_n``, alone or with ``rst_reg_n``, ``m_axis_tlast`` and ``m_axis_tuser`` are low from the first core clock edge of the synchronized reset until the first output beat after release.
+The base meets it, because the flags it drives high with ``m_axis_tvalid`` low come after a tile's first beat or before the synchronized reset's first edge.
+
+The core-side monitor of the testbench now checks this rule in every core reset of every run.
+From the fifth low sample of ``rst_core_n`` (the synchronized reset's first edge is at the third at the latest, so one edge is margin), and after release until ``m_axis_tvalid`` first rises, it reports an error if either flag is not 0.
+
+The mutant keeps a flag only when the reset's first synchronized edge is the edge that reads a tile's last word, or word 0 of a frame's first tile.
+A reset with the output idle after a completed tile does not show it, because the flag registers have taken word 0's flags by then in both designs.
+``+test=reset_min`` therefore sweeps a minimum-length core reset over a tile's output as well.
+It measures one tile's first and last beat from the release of its last input beat, then applies the reset at every cycle from eight cycles before the first beat to the last beat, and runs a checked one-tile frame (5 rows, 1 pass) after each.
+Two of these resets meet the reads, and the next tile raises each flag once before its first beat.
+
+In the sign-off's mutant check, which starts from all ones, the power-up reset already leaves TLAST set, and ``test=passes`` is the first run to fail::
+
+    ERROR at 2321.500 ns: m_axis_tlast 1 m_axis_tuser 0 before the first beat after a core reset
+    BENCH FAIL
+
+In the ECO revision the first run to fail is ``test=workload``, at 3089.500 ns with the same message.
+In both revisions ``test=reset_min,seed=6,reg_period_ns=9.997,reg_phase_ns=6.1`` fails from a start of all ones and from a start of zeros, where ``test=passes`` passes::
+
+    ERROR at 238078.500 ns: m_axis_tlast 0 m_axis_tuser 1 before the first beat after a core reset
+    ERROR at 263480.500 ns: m_axis_tlast 1 m_axis_tuser 0 before the first beat after a core reset
+    BENCH FAIL
 
 What was not checked
 --------------------
 
 The reasons above rest on the RTL and the specification's reset rules. They were not proved by a tool, and the sign-off's own proof gave up on each of them within its time.
-We did not run gate-level simulation or the rest of the sign-off with the new test.
+We did not run gate-level simulation or the rest of the sign-off with the new tests.

@@ -180,6 +180,7 @@ module occ_tb;
   bit output_in_tile = 1'b0;
   bit capture_enabled = 1'b0;
   output_beat_t captured_beats [$];
+  bit flags_low_until_beat = 1'b0;
 
   always @(posedge clk_core) begin
     bit window;
@@ -211,6 +212,15 @@ module occ_tb;
         if ($isunknown(s_axis_tready)) report_error("s_axis_tready unknown");
         if ($isunknown(m_axis_tvalid)) report_error("m_axis_tvalid unknown");
         if (m_axis_tvalid === 1'b1 && $isunknown(output_beat)) report_error("m_axis data or flags unknown while valid");
+      end
+
+      // output flags after a core reset
+      // The synchronized reset takes its first edge at the third low edge at the latest. The flags are
+      // judged from the fifth, one edge of margin, and after release until the first beat.
+      if (flags_low_until_beat && m_axis_tvalid !== 1'b1 && (core_low_edges >= 5 || rst_core_n === 1'b1)
+          && {m_axis_tlast, m_axis_tuser} !== 2'b00) begin
+        report_error($sformatf("m_axis_tlast %b m_axis_tuser %b before the first beat after a core reset",
+                               m_axis_tlast, m_axis_tuser));
       end
 
       // output held while stalled
@@ -245,6 +255,9 @@ module occ_tb;
     if (core_low_edges == 4) begin
       core_reset();
       output_in_tile = 1'b0;
+      flags_low_until_beat = 1'b1;
+    end else if (rst_core_n === 1'b1 && m_axis_tvalid === 1'b1) begin
+      flags_low_until_beat = 1'b0;
     end
     output_stalled = m_axis_tvalid === 1'b1 && m_axis_tready !== 1'b1;
     stalled_beat = output_beat;
@@ -1045,6 +1058,9 @@ module occ_tb;
     logic [31:0] value;
     bit completed;
     int quiet_output_cycles;
+    int release_cycle;
+    int first_offset;
+    int last_offset;
 
     // random start state
     rst_core_n = 1'b1;
@@ -1159,6 +1175,29 @@ module occ_tb;
     configuration = plain_configuration(1, 5, 1);
     apply_configuration(configuration, 1'b1);
     for (int offset = 0; offset < 16; offset++) begin
+      source_hold_last = 1'b1;
+      queue_frame(configuration, STYLE_RANDOM);
+      while (source_queue.size() > 1 || source_presenting) @(posedge clk_core);
+      source_hold_last = 1'b0;
+      repeat (offset) @(posedge clk_core);
+      wait_core_fraction();
+      core_reset_pulse(minimum_core_reset_ns());
+      run_frames(configuration, STYLE_RANDOM, 1);
+    end
+
+    // core reset at each cycle of a tile's output
+    // A reset whose first edge meets the read of a tile's first or last word can leave that word's
+    // flag in the output, to show on the next tile while TVALID is low. A checked frame follows
+    // every reset.
+    source_hold_last = 1'b1;
+    queue_frame(configuration, STYLE_RANDOM);
+    while (source_queue.size() > 1 || source_presenting) @(posedge clk_core);
+    source_hold_last = 1'b0;
+    release_cycle = core_cycle;
+    wait_for_drain(200000);
+    first_offset = tile_start_cycles[$] - release_cycle - 8;
+    last_offset = tile_end_cycles[$] - release_cycle;
+    for (int offset = first_offset; offset <= last_offset; offset++) begin
       source_hold_last = 1'b1;
       queue_frame(configuration, STYLE_RANDOM);
       while (source_queue.size() > 1 || source_presenting) @(posedge clk_core);
