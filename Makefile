@@ -168,6 +168,16 @@ test:
 include eco/eco.mk
 include flow/handoff.mk
 
+# RUN EXCERPTS
+# Short excerpts of both revisions' last whole sign-off runs for runs/signoff/.
+excerpts:
+	python3 scripts/signoff_excerpts.py --run build/signoff/$(DESIGN) --own-checks $(OWN_CHECKS_DIR) \
+		--name $(DESIGN) --commit $$(git rev-parse --short HEAD) --out runs/signoff
+	python3 scripts/signoff_excerpts.py --run build/signoff/$(DESIGN)_eco --own-checks $(ECO_OWN_CHECKS_DIR) \
+		--name $(DESIGN)_eco --commit $$(git rev-parse --short HEAD) --out runs/signoff
+
+.PHONY: excerpts
+
 # WIDER DRC
 # The sign-off's DRC check covers a drawn fifth of the die's 10 um windows.
 # Each further seed draws others in a run of its own, and the window count adds
