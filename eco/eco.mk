@@ -35,8 +35,13 @@ eco-source: $(ECO_SOURCE)/rtl/occ.sv
 # never built from it, because a new synthesis maps the whole block afresh.
 ECO_SYNTH_NETLIST := $(ECO_RESULTS)/synth/occ.v
 
-$(ECO_SYNTH_NETLIST): $(ECO_SOURCE)/rtl/occ.sv
+# The synthesis make below decides by the content of the patched sources, so
+# it is always called. Inside it this rule must not stand, or it would call
+# itself again.
+ifneq ($(SYNTH_NETLIST),$(ECO_SYNTH_NETLIST))
+$(ECO_SYNTH_NETLIST): $(ECO_SOURCE)/rtl/occ.sv FORCE
 	$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO_RESULTS)/synth SYNTH_NETLIST=$@ RTL_FILES="$(ECO_RTL_FILES)"
+endif
 
 eco-synth: $(ECO_SYNTH_NETLIST)
 
