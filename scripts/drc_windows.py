@@ -69,12 +69,18 @@ def main():
             print(f"FAIL {run}: the drc check did not run")
             failed = True
             continue
-        figures = report["figures"]
-        width = float(figures["die_width_um"])
-        height = float(figures["die_height_um"])
-        columns, rows_count = math.ceil(width / 10), math.ceil(height / 10)
-        grid = (columns, rows_count)
         windows = sorted((run / "drc").glob("window*.gds"), key=lambda path: int(path.stem[6:]))
+        if not windows:
+            print(f"FAIL {run}: no window files")
+            failed = True
+            continue
+
+        # Each window file spans the die, whose size sets the grid of 10 um windows.
+        layout = db.Layout()
+        layout.read(str(windows[0]))
+        die = layout.top_cell().dbbox()
+        columns, rows_count = math.ceil(die.width() / 10), math.ceil(die.height() / 10)
+        grid = (columns, rows_count)
         found = set()
         for window in windows:
             tile = window_tile(window, columns, rows_count)
