@@ -31,7 +31,7 @@ Clocks
      - Both clocks run at 100 MHz during scan shift
 
 Inside the block the ``clk_core`` insertion delay is at most 350 ps and the skew at most 80 ps at every corner, and the block's timing models give the actual insertion.
-The sign-off of commit d90d62b measured a mean ``clk_core`` arrival at the registers of 267 ps at SS and 163 ps at FF.
+The sign-off of commit 7ad1f38 measured a mean ``clk_core`` arrival at the registers of 268.6 ps at SS and 163.6 ps at FF in the base, and 269.1 ps and 163.9 ps in the ECO revision.
 The estimator's and interpolator's registers on the two streams must be clocked at that arrival, because the port budgets count from the mean clock arrival at the block's registers.
 
 Both clocks must run during a reset.
@@ -62,6 +62,7 @@ For shift, the tester drives ``scan_en`` and ``scan_mode`` high, runs both clock
 ``scan_mode`` hands the raw reset ports to every flop and opens every clock gate.
 In functional mode both signals must be low, and the functional constraints and timing models hold them at 0.
 Chains 0 to 6 take the input stream's port budget on ``clk_core``, and chain 7 takes the register port's on ``clk_reg``.
+The hold margin of ``scan_in[7]`` into the first stage of the register-port reset synchronizer is only 3.9 ps at FF in both revisions, the smallest in the block, so the SoC should drive that port from a flop close to the block or add delay on its side.
 
 Pins and routing
 ================
@@ -82,8 +83,8 @@ The block has one supply pair, VDD and VSS, whose pins are the block's M9 straps
 The SoC feeds them from bumps above the block or by joining its M9 grid to them at the block edge.
 The specification's IR-drop limit of 3% per rail is shared between the levels, whose drops add.
 The block grid takes 2.5% and the SoC's grid and bumps may drop 0.5% down to the block's M9 straps.
-The sign-off of commit d90d62b read 2.01% on VDD and 2.26% on VSS for the block, fed at its M9 pins with ideal supplies.
-In that run the block drew 89.9 mW on the workload, 62.5 mW of it in the SRAMs, whose power is the specification's figure for each macro plus the internal power of its view.
+The sign-off of commit 7ad1f38 read 1.87% on VDD and 2.04% on VSS for the block in both revisions, fed at its M9 pins with ideal supplies.
+In that run the base drew 89.9 mW on the workload and the ECO revision 90.0 mW, 62.5 mW of it in the SRAMs, whose power is the specification's figure for each macro plus the internal power of its view.
 
 What the SoC provides
 =====================

@@ -500,13 +500,13 @@ The path from the pin to the farthest leaf is about 390 um (129 + 259 um of core
      - About 370 ps (estimate)
      - 350 ps
    * - Insertion at SS with 5% OCV, built tree
-     - 292 ps at most (own clock script, commit d90d62b)
+     - 296 ps at most (own clock script, commit 7ad1f38)
      - 350 ps
    * - Skew at SS, built tree
-     - 53 ps at most (own clock script, commit d90d62b)
+     - 53 ps at most (own clock script, commit 7ad1f38)
      - 80 ps
 
-The tree is built from LVT buffers because RVT would miss the insertion limit, and LVT leaves about 65 ps of margin.
+The tree is built from LVT buffers because RVT would miss the insertion limit, and LVT leaves about 55 ps of margin.
 The limits apply at all corners, and the slow corner binds insertion.
 The SRAM clock pins hang on the register tree rather than on a separate macro tree, so that the banks' read data and the registers that take it share one arrival.
 Skew counts most on the lane-to-lane recurrence, a short path with little hold margin, so we keep the four lanes under neighbouring branches of the tree.
@@ -535,14 +535,14 @@ The macros are reached by M5 straps over their M4 supply stripes.
      - 3.0
      - Specification
    * - Logic and clock tree
-     - 27.9
-     - Workload run, sign-off of commit d90d62b
+     - 27.4
+     - Workload run, sign-off of commit 7ad1f38 (base)
    * - SRAMs as the sign-off tool counts them
      - 62.5
      - The figures above plus the SRAM views' own internal power
    * - Total
-     - 90.4
-     - About 130 mA at 0.7 V
+     - 89.9
+     - About 128 mA at 0.7 V
 
 The specification allows a static drop of 3% per rail, and the drops of the block and the level above add.
 We share it as follows.
@@ -562,7 +562,7 @@ We share it as follows.
      - 3.5 mV
 
 The block's part is measured by sign-off at the workload's power with the macro figures above, fed at the block's M9 straps.
-It read 2.26% (15.8 mV), so the block keeps a little margin within its share.
+It read 2.04% (14.3 mV) on VSS and 1.87% on VDD in the sign-off of commit 7ad1f38, so the block keeps a little margin within its share.
 The SoC must hold its own drop to the block's straps to 0.5%, which means bumps directly over the block or a wide M9 joint along its edge.
 
 Implementation

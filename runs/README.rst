@@ -116,7 +116,48 @@ Overflow is global-route overflow and DRC the router's markers.
      - 0
      - 0
      - +276 cells, 53%
+   * - Base on the 2:1 die, clean checkout of 7ad1f38
+     - `signoff_clean.rst <signoff_clean.rst>`_
+     - sign-off (SIGNOFF PASS, own checks pass)
+     - +109.6
+     - 0
+     - +3.9
+     - 0
+     - 0
+     - 8,236
+     - 53.3
+   * - ECO on the 2:1 base, clean checkout of 7ad1f38, +276 cells
+     - `signoff_clean.rst <signoff_clean.rst>`_, `eco.rst <eco.rst>`_
+     - sign-off (SIGNOFF PASS, own checks pass)
+     - +100.4
+     - 0
+     - +4.0
+     - 0
+     - 0
+     - 8,273
+     - 53.5
+   * - DRC at four further seeds, both revisions
+     - `drc_seeds.rst <drc_seeds.rst>`_
+     - DRC (0 violations, 48% of the windows together)
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - -
+   * - Release runs of both revisions, 7ad1f38 build
+     - `release.rst <release.rst>`_
+     - release sign-off
+     - +109.6, +100.4
+     - 0
+     - +3.9, +4.0
+     - 0
+     - 0
+     - 8,236, 8,273
+     - 53.3, 53.5
 
-``signoff.csv`` holds the figures of the last run, written by ``signoff run --record``, and the sign-off command compares later runs with it.
-``layout.png`` is the routed layout of that run, drawn by ``make picture-final`` and reduced with ImageMagick (``convert final.png -resize 260x -colors 64``).
+``signoff.csv`` holds the figures of the clean run of commit 7ad1f38, written by ``signoff run --record``, and the sign-off command compares later runs with it.
+``layout.png`` and ``layout_eco.png`` are the routed base and ECO layouts of that run, drawn by ``make picture-final`` and ``make eco-picture`` (the ECO's new cells circled in red) and reduced with ImageMagick (``convert final.png -resize 260x -colors 64``).
+``signoff/`` holds excerpts of that run for both revisions, written by ``make excerpts``.
 
