@@ -12,7 +12,7 @@ Run records and their table are in [runs/](runs/README.rst).
 
 ## Release 1.0
 
-Release 1.0 is the design at commit 7ad1f38; later commits add only run records, this file and a fix to the DRC window count. It contains two revisions of the block, built from the same checkout:
+Release 1.0 is the design at commit 7ad1f38; later commits add only run records, documents and a fix to the DRC window count. It contains two revisions of the block, built from the same checkout:
 
 - `occ`, the base revision, which resolves equal costs to the lowest label as the reference model does.
 - `occ_eco`, the tie-break ECO, which keeps the block's previous-pass label on a tie while CONTROL.TIE_PREVIOUS is set. It is a script on the routed base (`eco/eco.tcl`) with its RTL and bench changes as patches in `eco/`, and INFO reads revision 1.
