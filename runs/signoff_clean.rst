@@ -91,6 +91,7 @@ The base's worst setup path at SS runs in the ingest, from a beat field to the f
 In the ECO revision it is the first-level preference of lane 0 (``tie_labels[3]`` to ``argmin_stages.low_cost[91]``), with 100.4 ps.
 The worst hold path at FF in both revisions and both modes is ``scan_in[7]`` into the first stage of the register-port reset synchronizer, a port path of the scan chain on ``clk_reg`` with 3.9 ps to spare.
 It passes, but the margin is thin for a port whose driver sits at the level above, and the integration notes say so.
+The routing stage had repaired hold to +10.1 ps at FF at global route (its margin is 10 ps), and the path lost 6 ps to detailed routing and extraction.
 In the ECO revision the worst shift-mode setup path is the register read of CONTROL, which now passes an OR gate more on its way to ``read_hold[0]`` within the 1 ns bound of the crossing.
 
 Not run in this make: the DRC at further seeds (``runs/drc_seeds.rst``) and the release run (``runs/release.rst``).

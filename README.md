@@ -54,7 +54,7 @@ Figures from the clean-checkout run of commit 7ad1f38.
 
 ## Open items and what was not checked
 
-- The worst hold path at FF in both revisions is the scan port `scan_in[7]` into the register-port reset synchronizer, at +3.9 ps. It passes, but little is left for the driver at the level above.
+- The worst hold path at FF in both revisions is the scan port `scan_in[7]` into the register-port reset synchronizer, at +3.9 ps. It passes, but little is left for the driver at the level above. The routing stage repaired hold to +10.1 ps at global route, and the path lost 6 ps to detailed routing and extraction; a larger hold margin in the routing stage would cure it, at the cost of laying out and signing off both revisions again.
 - The ECO's clock slew is 6 ps above the base's, because lane 0's delay line sits 55 um from the nearest buffer of its clock branch ([runs/eco.rst](runs/eco.rst)).
 - The SRAMs have typical timing views only, so slack through them and the power and IR figures are estimates.
 - The IR limit is the specification's 3% per rail for the block; the plan shares it as 2.5% for the block and 0.5% for the SoC, which the block meets.
