@@ -1,3 +1,9 @@
+# SIGN-OFF LEVEL
+# occ is the released 1.0 GHz grade of the block and occ_1200 its 1.2 GHz grade.
+# Both build from the same checkout, each in a folder of its own.
+LEVEL ?= occ
+LEVELS := occ occ_1200
+
 include tools/tools.mk
 include flow/occ.mk
 include flow/own_checks.mk
@@ -140,22 +146,46 @@ check-floorplan: $(RESULTS)/2_2_scan_swap.def $(RESULTS)/5_place.def
 		--start $(RESULTS)/2_2_scan_swap.def $(RESULTS)/5_place.def
 
 signoff-function:
-	signoff run signoff/$(DESIGN).toml -j 8 --only lock,design,bench,coverage,mutants --out build/signoff/function
+	signoff run signoff/$(LEVEL).toml -j 8 --only lock,design,bench,coverage,mutants --out build/signoff/function_$(LEVEL)
 
 signoff-early: $(RESULTS)/5_place.def
-	signoff run signoff/$(DESIGN).toml -j 8 --early $(RESULTS)/5_place.def --out build/signoff/early
+	signoff run signoff/$(LEVEL).toml -j 8 --early $(RESULTS)/5_place.def --out build/signoff/early_$(LEVEL)
 
 # The own checks run even when the sign-off command fails, and either failure
-# fails the target. RECORD=1 writes the figures of both runs to runs/signoff.csv.
+# fails the target. RECORD=1 writes the figures of every run to runs/signoff.csv.
+# The grades build side by side, and their sign-off runs take turns under a lock,
+# because each recording run rewrites the whole record file.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS := -j $(SIGNOFF_JOBS) $(if $(filter 1,$(RECORD)),--record)
+SIGNOFF_LOCK := build/signoff/turn.lock
+SIGNOFF_RUN := mkdir -p build/signoff && flock $(SIGNOFF_LOCK) signoff run
 
-signoff: final views picture-final $(SYNTH_NETLIST) eco eco-synth eco-picture
+signoff-level:
+	$(MAKE) --no-print-directory final views picture-final $(SYNTH_NETLIST)
 	status=0; \
-	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN) || status=1; \
-	$(MAKE) own-checks || status=1; \
-	signoff run signoff/$(DESIGN)_eco.toml $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN)_eco || status=1; \
-	$(MAKE) eco-own-checks || status=1; \
+	$(SIGNOFF_RUN) signoff/$(LEVEL).toml $(SIGNOFF_FLAGS) --out build/signoff/$(LEVEL) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory eco eco-synth eco-picture || exit 1; \
+	$(SIGNOFF_RUN) signoff/$(ECO_LEVEL).toml $(SIGNOFF_FLAGS) --out build/signoff/$(ECO_LEVEL) || status=1; \
+	$(MAKE) --no-print-directory eco-own-checks || status=1; \
+	exit $$status
+
+# The 1.2 GHz grade's sign-off compares its pins and outline with the released
+# base, so both grades are routed before either sign-off starts.
+signoff:
+	mkdir -p build/signoff
+	status=0; pids=; \
+	for level in $(LEVELS); do \
+		$(MAKE) --no-print-directory final LEVEL=$$level > build/signoff/final_$$level.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	if [ $$status != 0 ]; then tail -n 30 build/signoff/final_*.log; exit 1; fi; \
+	pids=; \
+	for level in $(LEVELS); do \
+		$(MAKE) --no-print-directory signoff-level LEVEL=$$level > build/signoff/make_$$level.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	grep -h -E '^SIGNOFF' build/signoff/make_*.log || true; \
 	exit $$status
 
 test:
@@ -164,19 +194,22 @@ test:
 .PHONY: all FORCE floorplan pdn place-ci place picture check-floorplan signoff-function \
 	signoff-early test
 
-.PHONY: cts route final views picture-final signoff drc-seeds
+.PHONY: cts route final views picture-final signoff signoff-level drc-seeds
 include eco/eco.mk
 include flow/handoff.mk
 
 # RUN EXCERPTS
 # Short excerpts of both revisions' last whole sign-off runs for runs/signoff/.
-excerpts:
-	python3 scripts/signoff_excerpts.py --run build/signoff/$(DESIGN) --own-checks $(OWN_CHECKS_DIR) \
-		--name $(DESIGN) --commit $$(git rev-parse --short HEAD) --out runs/signoff
-	python3 scripts/signoff_excerpts.py --run build/signoff/$(DESIGN)_eco --own-checks $(ECO_OWN_CHECKS_DIR) \
-		--name $(DESIGN)_eco --commit $$(git rev-parse --short HEAD) --out runs/signoff
+excerpts-level:
+	python3 scripts/signoff_excerpts.py --run build/signoff/$(LEVEL) --own-checks $(OWN_CHECKS_DIR) \
+		--name $(LEVEL) --commit $$(git rev-parse --short HEAD) --out runs/signoff
+	python3 scripts/signoff_excerpts.py --run build/signoff/$(ECO_LEVEL) --own-checks $(ECO_OWN_CHECKS_DIR) \
+		--name $(ECO_LEVEL) --commit $$(git rev-parse --short HEAD) --out runs/signoff
 
-.PHONY: excerpts
+excerpts:
+	for level in $(LEVELS); do $(MAKE) --no-print-directory excerpts-level LEVEL=$$level || exit 1; done
+
+.PHONY: excerpts excerpts-level
 
 # WIDER DRC
 # The sign-off's DRC check covers a drawn fifth of the die's 10 um windows.
@@ -184,17 +217,17 @@ excerpts:
 # up the die's share that all runs of a revision covered.
 DRC_SEEDS ?= 11 12 13 14
 DRC_JOBS ?= 7
-DRC_RUNS := $(foreach config,$(DESIGN) $(DESIGN)_eco,$(foreach seed,$(DRC_SEEDS),build/signoff/drc_$(config)_s$(seed)/report.json))
+DRC_RUNS := $(foreach config,$(LEVEL) $(ECO_LEVEL),$(foreach seed,$(DRC_SEEDS),build/signoff/drc_$(config)_s$(seed)/report.json))
 
-build/signoff/drc_$(DESIGN)_s%/report.json: $(RESULTS)/final.gds
-	signoff run signoff/$(DESIGN).toml -j $(DRC_JOBS) --only drc --seed $* --out $(@D)
+build/signoff/drc_$(LEVEL)_s%/report.json: $(RESULTS)/final.gds
+	signoff run signoff/$(LEVEL).toml -j $(DRC_JOBS) --only drc --seed $* --out $(@D)
 
-build/signoff/drc_$(DESIGN)_eco_s%/report.json: $(ECO_RESULTS)/final.gds
-	signoff run signoff/$(DESIGN)_eco.toml -j $(DRC_JOBS) --only drc --seed $* --out $(@D)
+build/signoff/drc_$(ECO_LEVEL)_s%/report.json: $(ECO_RESULTS)/final.gds
+	signoff run signoff/$(ECO_LEVEL).toml -j $(DRC_JOBS) --only drc --seed $* --out $(@D)
 
 drc-seeds: $(DRC_RUNS)
 	status=0; \
-	for config in $(DESIGN) $(DESIGN)_eco; do \
+	for config in $(LEVEL) $(ECO_LEVEL); do \
 		$(PYTHON_EXE) scripts/drc_windows.py build/signoff/$$config \
 			$(foreach seed,$(DRC_SEEDS),build/signoff/drc_$${config}_s$(seed)) || status=1; \
 	done; \

@@ -71,6 +71,13 @@ if {[info exists ::env(SCAN_ENABLE_FREE)] && $::env(SCAN_ENABLE_FREE)} {
     set_false_path -setup -from [get_ports scan_en]
 }
 
+# ASYNCHRONOUS BOUND
+# Resets and crossings must reach their first stage within one core cycle, so a
+# speed grade with a shorter period sets a tighter bound before it reads this file.
+if {![info exists asynchronous_bound]} {
+    set asynchronous_bound 1000
+}
+
 # RESET INPUTS
 # rst_core_n and rst_reg_n are asynchronous. Functionally they reach only the first stage of their
 # synchronizers, but synthesis folds the scan bypass into the reset tree, so the bound covers every
@@ -78,7 +85,7 @@ if {[info exists ::env(SCAN_ENABLE_FREE)] && $::env(SCAN_ENABLE_FREE)} {
 set_input_delay 0 -clock clk_core [get_ports rst_core_n]
 set_input_delay 0 -clock clk_reg [get_ports rst_reg_n]
 set reset_ports [get_ports {rst_core_n rst_reg_n}]
-set_max_delay 1000 -ignore_clock_latency -from $reset_ports
+set_max_delay $asynchronous_bound -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports
 
 # REGISTER PORT CROSSINGS
@@ -87,7 +94,7 @@ set_false_path -hold -from $reset_ports
 # cycle of delay keeps them settled in time and hold has no meaning.
 set reg_side [get_cells regs.port.request*]
 set core_side [get_cells {regs.acknowledge_core* regs.read_hold*}]
-set_max_delay 1000 -ignore_clock_latency -from $reg_side -to [get_clocks clk_core]
+set_max_delay $asynchronous_bound -ignore_clock_latency -from $reg_side -to [get_clocks clk_core]
 set_false_path -hold -from $reg_side -to [get_clocks clk_core]
-set_max_delay 1000 -ignore_clock_latency -from $core_side -to [get_clocks clk_reg]
+set_max_delay $asynchronous_bound -ignore_clock_latency -from $core_side -to [get_clocks clk_reg]
 set_false_path -hold -from $core_side -to [get_clocks clk_reg]

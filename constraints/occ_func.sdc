@@ -1,5 +1,9 @@
 # CLOCKS
-create_clock -name clk_core -period 1000 [get_ports clk_core]
+# A speed grade sets core_period before it reads this file.
+if {![info exists core_period]} {
+    set core_period 1000
+}
+create_clock -name clk_core -period $core_period [get_ports clk_core]
 create_clock -name clk_reg -period 10000 [get_ports clk_reg]
 
 # MODE

@@ -1,12 +1,19 @@
 # ECO PATHS
+# Each grade takes the tie-break ECO on its own routed base.
+ifeq ($(LEVEL),occ_1200)
+ECO_LEVEL := occ_eco_1200
+ECO_RESULTS := build/eco_1200
+else
+ECO_LEVEL := occ_eco
 ECO_RESULTS := build/eco
+endif
 ECO_REPORTS := $(ECO_RESULTS)/reports
 ECO_LOGS := $(ECO_RESULTS)/logs
 ECO_SOURCE := $(ECO_RESULTS)/source
-ECO_DESIGN := designs/occ_eco.json
+ECO_DESIGN := designs/$(ECO_LEVEL).json
 ECO_PATCHES := eco/tie_previous.patch eco/tie_previous_tests.patch
 ECO_ENV := RESULTS_DIR=$(ECO_RESULTS) REPORTS_DIR=$(ECO_REPORTS) BASE_RESULTS_DIR=$(RESULTS) \
-	SDC_FILE=$(SDC_FILE) SCAN_ENABLE_FREE=$(SCAN_ENABLE_FREE)
+	SDC_FILE=$(SDC_FILE) SCAN_ENABLE_FREE=$(SCAN_ENABLE_FREE) GRADE_SETTINGS=$(GRADE_SETTINGS)
 
 $(ECO_RESULTS)/%.sums: FORCE
 	@mkdir -p $(@D)
@@ -102,7 +109,7 @@ eco-own-checks:
 		--chains $(ECO_REPORTS)/scan_chains.rpt --sta "$(STA)" $(addprefix --model ,$(SIMULATION_MODELS))
 
 eco-signoff: $(ECO_FINAL_FILES) $(ECO_RESULTS)/final.gds $(ECO_SYNTH_NETLIST)
-	signoff run signoff/occ_eco.toml -j 8 --out build/signoff/occ_eco
+	signoff run signoff/$(ECO_LEVEL).toml -j 8 --out build/signoff/$(ECO_LEVEL)
 
 .PHONY: eco-source eco-synth eco eco-test eco-own-checks eco-signoff
 

@@ -7,17 +7,17 @@ SIGNOFF_REPORTS := report.json ir/VDD.log ir/VSS.log \
 	$(foreach mode,func shift,$(foreach corner,SS FF TT,$(foreach check,setup hold,timing/$(mode)/$(corner)/$(check).rpt)))
 
 # BASE REVISION
-BASE_HANDOFF := $(HANDOFF)/$(DESIGN)
+BASE_HANDOFF := $(HANDOFF)/$(LEVEL)
 $(BASE_HANDOFF).sums $(BASE_HANDOFF)/MANIFEST: REVISION_RESULTS := $(RESULTS)
 $(BASE_HANDOFF).sums $(BASE_HANDOFF)/MANIFEST: REVISION_VIEWS := $(VIEWS)
-$(BASE_HANDOFF).sums $(BASE_HANDOFF)/MANIFEST: REVISION_SIGNOFF := $(SIGNOFF_RUNS)/$(DESIGN)
+$(BASE_HANDOFF).sums $(BASE_HANDOFF)/MANIFEST: REVISION_SIGNOFF := $(SIGNOFF_RUNS)/$(LEVEL)
 $(BASE_HANDOFF).sums: $(VIEW_FILES) $(RESULTS)/final.gds $(RESULTS)/final.def
 
 # ECO REVISION
-ECO_HANDOFF := $(HANDOFF)/$(DESIGN)_eco
+ECO_HANDOFF := $(HANDOFF)/$(ECO_LEVEL)
 $(ECO_HANDOFF).sums $(ECO_HANDOFF)/MANIFEST: REVISION_RESULTS := $(ECO_RESULTS)
 $(ECO_HANDOFF).sums $(ECO_HANDOFF)/MANIFEST: REVISION_VIEWS := $(ECO_VIEWS)
-$(ECO_HANDOFF).sums $(ECO_HANDOFF)/MANIFEST: REVISION_SIGNOFF := $(SIGNOFF_RUNS)/$(DESIGN)_eco
+$(ECO_HANDOFF).sums $(ECO_HANDOFF)/MANIFEST: REVISION_SIGNOFF := $(SIGNOFF_RUNS)/$(ECO_LEVEL)
 $(ECO_HANDOFF).sums: $(ECO_VIEW_FILES) $(ECO_RESULTS)/final.gds $(ECO_RESULTS)/final.def
 
 # INPUT SUMS
@@ -96,6 +96,9 @@ $(HANDOFF)/%/MANIFEST: $(HANDOFF)/%.sums
 	cd $(@D) && find . -type f ! -name 'MANIFEST*' -printf '%P\n' | LC_ALL=C sort | xargs sha256sum > MANIFEST.new
 	mv $(@D)/MANIFEST.new $@
 
-handoff: $(BASE_HANDOFF)/MANIFEST $(ECO_HANDOFF)/MANIFEST
+handoff-level: $(BASE_HANDOFF)/MANIFEST $(ECO_HANDOFF)/MANIFEST
 
-.PHONY: handoff
+handoff:
+	for level in $(LEVELS); do $(MAKE) --no-print-directory handoff-level LEVEL=$$level || exit 1; done
+
+.PHONY: handoff handoff-level

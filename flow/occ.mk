@@ -1,16 +1,25 @@
 # LAYOUT PATHS
 DESIGN := occ
-RESULTS := build/$(DESIGN)
+RESULTS := build/$(LEVEL)
 REPORTS := $(RESULTS)/reports
 LOGS := $(RESULTS)/logs
-SDC_FILE := constraints/occ_func.sdc
+SDC_FILE := constraints/$(LEVEL)_func.sdc
 SDC_FILES := $(wildcard constraints/*.sdc)
-FLOW_COMMON := flow/common.tcl flow/settings.tcl
+
+# SPEED GRADE
+# The 1.2 GHz grade reads its own settings after the released ones, and runs
+# with one thread fewer so that both grades can build side by side.
+GRADE_SETTINGS :=
+ifeq ($(LEVEL),occ_1200)
+GRADE_SETTINGS := flow/settings_1200.tcl
+PNR_THREADS := 7
+endif
+FLOW_COMMON := flow/common.tcl flow/settings.tcl $(GRADE_SETTINGS)
 
 # The flow leaves scan_en free so that the shift paths get hold repair too.
 SCAN_ENABLE_FREE ?= 1
 FLOW_ENV := RESULTS_DIR=$(RESULTS) REPORTS_DIR=$(REPORTS) SYNTH_NETLIST=$(SYNTH_NETLIST) \
-	SDC_FILE=$(SDC_FILE) SCAN_ENABLE_FREE=$(SCAN_ENABLE_FREE)
+	SDC_FILE=$(SDC_FILE) SCAN_ENABLE_FREE=$(SCAN_ENABLE_FREE) GRADE_SETTINGS=$(GRADE_SETTINGS)
 
 # PICTURES
 OPENROAD ?= openroad

@@ -23,6 +23,11 @@ STEPS = [
     ("equivalence of the placed netlist", ["make", "equiv-placed"], "exit"),
     ("sign-off early checks on the placed layout", ["make", "signoff-early"], "exit"),
     ("floorplan and scan targets", ["make", "check-floorplan"], "exit"),
+    ("1.2 GHz: sign-off lock, design, bench, coverage, mutants", ["make", "signoff-function", "LEVEL=occ_1200"], "exit"),
+    ("1.2 GHz: flow through global placement", ["make", "place-ci", "LEVEL=occ_1200"], "exit"),
+    ("1.2 GHz: equivalence of the placed netlist", ["make", "equiv-placed", "LEVEL=occ_1200"], "exit"),
+    ("1.2 GHz: sign-off early checks on the placed layout", ["make", "signoff-early", "LEVEL=occ_1200"], "exit"),
+    ("1.2 GHz: floorplan and scan targets", ["make", "check-floorplan", "LEVEL=occ_1200"], "exit"),
 ]
 
 
