@@ -1,5 +1,5 @@
-lassign $argv out_dir lanes threads
-set sources [lrange $argv 3 end]
+lassign $argv out_dir lanes threads sdc_file
+set sources [lrange $argv 4 end]
 set project [file dirname [file dirname [file normalize [info script]]]]
 set platform $::env(FLOW_HOME)/platforms/asap7
 
@@ -52,7 +52,7 @@ set_design_rules -same_polarity
 set_keep_hierarchy -ports occ_compare_select
 
 # CONSTRAINTS
-read_sdc -read_dir /opt/signoff $project/constraints/occ_func.sdc
+read_sdc -read_dir /opt/signoff $project/$sdc_file
 set_thread_count $threads
 
 # SYNTHESIS

@@ -1,11 +1,13 @@
 # SYNTHESIS
 LANES ?= 4
 SYNTH_THREADS ?= 8
-SYNTH_DIR ?= build/occ/synth
+SYNTH_DIR ?= build/$(LEVEL)/synth
 SYNTH_NETLIST ?= $(SYNTH_DIR)/occ.v
-RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+DESIGN_FILE ?= $(if $(filter occ,$(LEVEL)),design.json,designs/$(LEVEL).json)
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
 
-SYNTH_COMMAND = gatesyn tools/synth.tcl $(SYNTH_DIR) $(LANES) $(SYNTH_THREADS)
+SYNTH_SDC ?= constraints/$(LEVEL)_func.sdc
+SYNTH_COMMAND = gatesyn tools/synth.tcl $(SYNTH_DIR) $(LANES) $(SYNTH_THREADS) $(SYNTH_SDC)
 
 # Synthesis reruns when the content of the RTL, the constraints, the script or
 # the command changes, never for a newer date alone, like the layout stages.
@@ -29,7 +31,7 @@ PNR ?= laypnr -exit -no_splash -threads $(PNR_THREADS)
 
 # EQUIVALENCE
 EQUIV_NETLIST ?= $(SYNTH_NETLIST)
-EQUIV_DIR ?= build/occ/eqcheck/synth
+EQUIV_DIR ?= build/$(LEVEL)/eqcheck/synth
 EQUIV_BUDGET ?= 3600
 
 eqcheck: $(EQUIV_NETLIST)
@@ -39,9 +41,9 @@ eqcheck: $(EQUIV_NETLIST)
 .PHONY: synth eqcheck
 
 # The stitched netlist of the placed design, proved against the RTL with scan held off.
-PLACED_NETLIST ?= build/occ/4_2_scan_stitch.v
+PLACED_NETLIST ?= build/$(LEVEL)/4_2_scan_stitch.v
 
 equiv-placed: $(PLACED_NETLIST)
-	$(MAKE) eqcheck EQUIV_NETLIST=$(PLACED_NETLIST) EQUIV_DIR=build/occ/eqcheck/placed
+	$(MAKE) eqcheck EQUIV_NETLIST=$(PLACED_NETLIST) EQUIV_DIR=build/$(LEVEL)/eqcheck/placed
 
 .PHONY: equiv-placed
