@@ -1,11 +1,15 @@
 # ECO PATHS
 # Each grade takes the tie-break ECO on its own routed base.
+# The released script stays as it was, so that occ_eco rebuilds as released,
+# and the grade has a script of its own.
 ifeq ($(LEVEL),occ_1200)
 ECO_LEVEL := occ_eco_1200
 ECO_RESULTS := build/eco_1200
+ECO_SCRIPT := eco/eco_1200.tcl
 else
 ECO_LEVEL := occ_eco
 ECO_RESULTS := build/eco
+ECO_SCRIPT := eco/eco.tcl
 endif
 ECO_REPORTS := $(ECO_RESULTS)/reports
 ECO_LOGS := $(ECO_RESULTS)/logs
@@ -53,11 +57,11 @@ endif
 eco-synth: $(ECO_SYNTH_NETLIST)
 
 # ECO ON THE ROUTED BASE
-$(ECO_RESULTS)/8_route.sums: $(RESULTS)/9_final.odb $(SDC_FILES) eco/eco.tcl $(FLOW_COMMON)
+$(ECO_RESULTS)/8_route.sums: $(RESULTS)/9_final.odb $(SDC_FILES) $(ECO_SCRIPT) $(FLOW_COMMON)
 $(ECO_RESULTS)/7_grt.odb $(ECO_RESULTS)/8_route.odb $(ECO_REPORTS)/scan_chains.rpt &: $(ECO_RESULTS)/8_route.sums
 	$(if $(PNR),,$(error tools/tools.mk defines no place-and-route command (PNR)))
 	@mkdir -p $(ECO_LOGS) $(ECO_REPORTS)
-	$(ECO_ENV) $(PNR) eco/eco.tcl > $(ECO_LOGS)/8_route.log 2>&1 || { tail -n 30 $(ECO_LOGS)/8_route.log; exit 1; }
+	$(ECO_ENV) $(PNR) $(ECO_SCRIPT) > $(ECO_LOGS)/8_route.log 2>&1 || { tail -n 30 $(ECO_LOGS)/8_route.log; exit 1; }
 	@grep -E '^eco' $(ECO_LOGS)/8_route.log
 
 # FINISH

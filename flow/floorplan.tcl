@@ -222,15 +222,27 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-place_pin -pin_name $pin_corner_clock -layer $pin_layer_vertical \
-  -location [list [expr {$core_left + $pin_corner_offset}] 0] -force_to_die_boundary
+# A drop-in grade takes every pin from the released layout instead of placing
+# them afresh, because the pin placer follows the netlist and would move them.
+if {[info exists pin_placement_file]} {
+  source $pin_placement_file
+} else {
+  place_pin -pin_name $pin_corner_clock -layer $pin_layer_vertical \
+    -location [list [expr {$core_left + $pin_corner_offset}] 0] -force_to_die_boundary
 
-set west_top [expr {$store_y - $macro_halo}]
-set south_start [expr {$core_left + $pin_corner_limit}]
-set_io_pin_constraint -pin_names $west_ports -region left:$south_start-$west_top
-set east_top [expr {$plane_y - $macro_halo}]
-set_io_pin_constraint -pin_names $east_ports -region right:$south_start-$east_top
-set_io_pin_constraint -pin_names $south_ports -region bottom:$south_start-$core_right
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+  set west_top [expr {$store_y - $macro_halo}]
+  set south_start [expr {$core_left + $pin_corner_limit}]
+  set_io_pin_constraint -pin_names $west_ports -region left:$south_start-$west_top
+  set east_top [expr {$plane_y - $macro_halo}]
+  set_io_pin_constraint -pin_names $east_ports -region right:$south_start-$east_top
+  set_io_pin_constraint -pin_names $south_ports -region bottom:$south_start-$core_right
+  place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+}
+
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND} && [$bterm getFirstPinPlacementStatus] eq "NONE"} {
+    error "pins: port [$bterm getName] has no place"
+  }
+}
 
 save_stage 2_1_floorplan
