@@ -19,6 +19,20 @@ foreach {layer strap} [list M5 $m5_strap M6 $m6_strap M7 $m7_strap M8 $m8_strap 
   add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
 }
 
+# EXTRA STRAPS
+# A grade can add straps between the regular ones of a layer, across the whole
+# core or, with a count, in a band that starts at the offset.
+if {[info exists extra_straps]} {
+  foreach {layer strap} $extra_straps {
+    lassign $strap width spacing pitch offset count
+    set band {}
+    if {$count > 0} {
+      set band [list -number_of_straps $count]
+    }
+    add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset {*}$band
+  }
+}
+
 # The default via arrays between M6 and M7 and between M8 and M9 break the
 # cut spacing rules, so both connections get a wider cut pitch.
 add_pdn_connect -grid core -layers {M1 M2}
