@@ -54,7 +54,7 @@ def main():
     for name, command, kind in STEPS:
         if arguments.only and not any(part in name for part in arguments.only):
             continue
-        log_path = LOG_DIR / (re.sub(r"[^a-z0-9]+", "_", name) + ".log")
+        log_path = LOG_DIR / (re.sub(r"[^a-z0-9]+", "_", name.lower()) + ".log")
         start = time.time()
         with open(log_path, "w") as log:
             result = subprocess.run(command, cwd=ROOT, stdout=log, stderr=subprocess.STDOUT)
