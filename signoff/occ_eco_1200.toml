@@ -19,7 +19,7 @@ sdc = ["constraints/occ_1200_shift.sdc"]
 [frozen]
 start = "build/occ_1200/final.def"
 keep = ["placement", "clock_tree", "pins", "pin_order", "outline"]
-except = ["*_node._42__*", "*.relax_lane.tie_labels*", "regs.tie_previous*"]
+except = ["*_node._45__*", "*.relax_lane.tie_labels*", "regs.tie_previous*"]
 reason = "the tie cells that held the 192 compare-select carry-in pins low lose their only load and are removed, and the 59 new flops join existing clock leaves with no clock cell added or moved"
 
 [[goal]]
