@@ -107,7 +107,7 @@ define write_views
 			|| { tail -n 30 $(3)/views_$$scene.log; exit 1; }; \
 	done
 	for mode in $(VIEW_MODES); do \
-		VIEW_MODE=$$mode VIEWS_DIR=$(2) $(1) SDC_FILE=constraints/$(DESIGN)_$$mode.sdc $(PNR) flow/views.tcl \
+		VIEW_MODE=$$mode VIEWS_DIR=$(2) $(1) SDC_FILE=constraints/$(LEVEL)_$$mode.sdc $(PNR) flow/views.tcl \
 			> $(3)/views_$$mode.log 2>&1 || { tail -n 30 $(3)/views_$$mode.log; exit 1; }; \
 	done
 endef

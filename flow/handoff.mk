@@ -76,7 +76,12 @@ $(HANDOFF)/%/MANIFEST: $(HANDOFF)/%.sums
 		fi; \
 	done
 
-	@# The mode SDCs must stand alone and hold what sign-off timed.
+	@# The mode SDCs must stand alone and hold what sign-off timed, the level's
+	@# core period included.
+	@period=$$(python3 -c 'import json, sys; print("%g" % round(1000 * [clock["period_ns"] for clock in json.load(open(sys.argv[1]))["clocks"] if clock["port"] == "clk_core"][0], 4))' $(DESIGN_FILE)); \
+	if ! grep -q -E "^create_clock -name clk_core -period $$period(\.0+)? " $(REVISION_VIEWS)/$(DESIGN)_func.sdc; then \
+		echo "handoff: $(REVISION_VIEWS)/$(DESIGN)_func.sdc does not clock clk_core at $$period ps"; exit 1; \
+	fi
 	@if grep -n -E '^\s*source\s' $(REVISION_VIEWS)/$(DESIGN)_*.sdc; then \
 		echo "handoff: an SDC in $(REVISION_VIEWS) sources another file"; exit 1; \
 	fi
