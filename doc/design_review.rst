@@ -2,10 +2,12 @@
 Cerveteri-OCC design review
 ============================
 
-The plan was reviewed twice by reviewers who had no part in it and worked only from the requirements and the plan.
+The plan was reviewed three times by reviewers who had no part in it.
 They worked concrete cases through the design and reported only faults they could show.
 Rows R1 to R8 come from the review of the first plan, and rows S1 to S5 from the review of the revised plan.
+Those two reviews worked only from the requirements and the plan.
 S1 replaces the fix first chosen for R6, and S2 the one for R8, and the table gives the design as it now stands.
+The third review covered the 1.2 GHz speed grade, and its rows G1 to G5 follow in a table of their own.
 
 Test references name the testbench runs (``+test=...``), the unit benches in ``tests/unit/``, the model tests in ``tests/test_model.py`` and the run records in ``runs/``.
 
@@ -87,3 +89,40 @@ Test references name the testbench runs (``+test=...``), the unit benches in ``t
 One budget was close but not shown to fail.
 The clock path from the south-west corner to the farthest leaf is about 380 um, about 285 ps with LVT buffers and 370 ps with RVT against the 350 ps limit.
 The tree is built of LVT buffers, and the project's clock script measured at most 292 ps of insertion and 53 ps of skew at SS (run record *Whole sign-off after the reset fixes*).
+
+The plan's 1.2 GHz grade was reviewed the same way, by a reviewer who had no part in it and was given the requirements, the plan with its grade section, the grade's limits and the released design's reports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - G1
+     - High
+     - The ECO's worst path at 1.0 GHz had +100 ps, about -66 ps at 0.833 ns. It runs from the old-label delay line (``tie_labels[3]``) through an inverter and the NOR2 decode with a fanout of 16 into the compare-select carry-in and the argmin tree. The plan had buffered the enable, which is not on that path because it acts at the delay line's input cycles earlier.
+     - The old-label decode is split per argmin tree, and the ECO's cells on that path use faster Vt, within the 500 cells. The ECO is tried on ``occ_1200`` at 0.833 ns before that layout is frozen for it.
+     - Trial ECO on ``occ_1200`` with its worst path and cell count, run record ``runs/speed_grade.rst``, ``occ_eco_1200`` sign-off
+   * - G2
+     - High
+     - The SoC's 0.5% of the drop was set at the 1.0 GHz current of about 128 mA. At about 154 mA it becomes about 0.6%, and the block's 2.04% scales to about 2.45% (2.7% from an earlier layout's 2.26%), together over 3%, while the block alone passes sign-off at 3%.
+     - The block's share at 1.2 GHz is 2.4% per rail. The 1.2 GHz grid adds straps near the label plane and aims at about 2.2%.
+     - IR drop per rail of ``occ_1200`` and ``occ_eco_1200`` against 2.4%, in the README's targets table and ``runs/speed_grade.rst``
+   * - G3
+     - High
+     - Any RTL edit re-maps the block (the revision bit alone moved 6,443 cells), and the ECO script edits the frozen base netlist cell by cell. A 1.2 GHz change in the common RTL would leave the released ``occ`` and ``occ_eco`` unbuildable as released.
+     - The released RTL, flow settings and ECO script stay unchanged. A 1.2 GHz RTL change is a patch on a copy for the 1.2 GHz levels only, with the tie-break patch after it.
+     - Clean-checkout ``make signoff``, which rebuilds ``occ`` and ``occ_eco`` with the released figures (within the record check's 2%) beside ``occ_1200`` and ``occ_eco_1200``
+   * - G4
+     - Medium
+     - The plan named the vector distance as the base's worst path. At the release it was the ingest's initial-label argmin (+110 ps), and the vector-distance cone read +76 ps before the outline was fixed. Both ingest cones miss by 60 to 90 ps at 0.833 ns, and placement alone cannot close an 18-cell path between two registers.
+     - Each failing cone is named and closed with Vt choice first. The argmin cone's 13 RVT cells carry about 525 ps.
+     - Placed and routed timing of ``occ_1200`` per cone, before and after, in ``runs/speed_grade.rst``
+   * - G5
+     - Medium
+     - The 1.0 ns bound on asynchronous inputs and crossings is 1.2 cycles at 0.833 ns. The minimum reset length of 4 core cycles assumes that the fall reaches the first synchronizer stage within one cycle, so a reset of minimum length could end before the flops have taken it.
+     - Crossings and asynchronous inputs are bounded at 0.8 ns in the 1.2 GHz grade.
+     - ``constraints/occ_1200_func.sdc`` and ``constraints/occ_1200_shift.sdc`` (0.8 ns bound) with sign-off's sdc and slack checks, ``+test=reset_min`` at ``+period_ns=0.833`` in ``designs/occ_1200.json``

@@ -140,6 +140,37 @@ The change awaits the picture-quality review, so both revisions are delivered an
 TIE_PREVIOUS may be changed only while STATUS.IDLE reads 1, between a frame's last output beat and the next frame's first input beat, with the input held off until the write is acknowledged.
 The estimator and the register master must be sequenced to allow that pause.
 
+Speed grade 1.2 GHz
+===================
+
+Both revisions also come in a 1.2 GHz grade, ``occ_1200`` for the base and ``occ_eco_1200`` for the ECO.
+``clk_core`` runs at 1.2 GHz (0.833 ns), and ``clk_reg`` and scan shift stay at 100 MHz.
+Ports, registers, resets and modes are those of the released block, and the grade behaves the same cycle for cycle.
+The minimum reset lengths stay at 4 cycles of each clock, which is 3.33 ns of ``clk_core``.
+
+The grade is a drop-in replacement for the released block.
+The die is the same 132.57 x 265.14 um, every pin sits at the same place on the same layer, and the supply pins are the same M9 straps.
+Macros, power grid and clock tree inside the block may differ, so the mean clock arrival is the grade's own, and the estimator's and interpolator's registers must be clocked at that arrival.
+The port budgets are unchanged in absolute time.
+
+The SoC's drop grows with the block's current, which rises from about 128 mA to about 154 mA (estimate).
+A supply path that gives 0.5% for the released block therefore gives about 0.6% for the grade, and the SoC must show at most 0.6% at the grade's current.
+The block grid takes the remaining 2.4% of the specification's 3% per rail.
+
+==========================================  ================  ================
+Sign-off of commit 2c260eb                  ``occ_1200``      ``occ_eco_1200``
+==========================================  ================  ================
+Mean ``clk_core`` arrival, SS               288.4 ps          288.8 ps
+Mean ``clk_core`` arrival, FF               174.5 ps          174.8 ps
+Worst hold slack at FF                      +13.8 ps          +13.6 ps
+Static IR drop, VDD                         1.41%             1.41%
+Static IR drop, VSS                         1.53%             1.53%
+Power on the workload                       108.2 mW          108.4 mW
+==========================================  ================  ================
+
+Each level is handed over in a folder of its own, ``build/handoff/occ_1200/`` and ``build/handoff/occ_eco_1200/``, with the same files and under the same rule as the released folders (section Hand-off).
+The cell is called ``occ`` in all four folders, so a chip takes its views from one folder only.
+
 Hand-off
 ========
 

@@ -576,3 +576,134 @@ Which tool runs each step is listed in ``tools/``.
 
 Timing targets are setup at SS (0.63 V, 100 C) and hold at SS and FF, with 5% OCV, 30 ps of setup and 8 ps of hold uncertainty.
 The SRAMs have only a typical view, so they carry a 10% derate, and figures that rest on their timing are estimates.
+
+Speed grade 1.2 GHz
+===================
+
+The 1.2 GHz grade is the released block laid out for a ``clk_core`` period of 0.833 ns.
+It runs the same RTL, so it behaves cycle for cycle like the 1.0 GHz grade and passes the same testbench with the same cycle figures.
+The sections above hold for it except where this section says otherwise.
+
+Why 1.2 GHz
+-----------
+
+8K at 240 frames/s is 2,073,600 x 240 blocks/s, or 0.50 G blocks/s.
+At four lanes an 8-pass tile takes about 2,064 cycles, the measured 1,040 cycles of a 4-pass tile plus four passes of 256.
+A pass runs its full 256 cycles whatever the number of present rows, so the 30 short tiles of the last tile row cost as much as full ones and an 8K frame takes 2,040 tile times.
+At 240 frames/s a tile may then take 1 / (240 x 2,040) = 2.04 us.
+
+=========  ======================  ======================  ===============================  ===========
+Clock      Cycles per 8-pass tile  G blocks/s, full tiles  Cycles per tile at 240 frames/s  8K frames/s
+=========  ======================  ======================  ===============================  ===========
+1.0 GHz    2,064                   0.496                   2,042                            237.5
+1.2 GHz    2,064                   0.595                   2,451                            285
+=========  ======================  ======================  ===============================  ===========
+
+At 1.0 GHz eight passes miss 240 frames/s by 22 cycles a tile, and at 1.2 GHz they meet it with 19% to spare.
+
+Targets
+-------
+
+========================================  =====================================================  ==========================
+Target                                    1.0 GHz grade                                          1.2 GHz grade
+========================================  =====================================================  ==========================
+``clk_core`` in ``func``                  1.000 ns                                               0.833 ns
+``clk_reg`` and scan shift                100 MHz                                                Unchanged
+Uncertainty and OCV                       30 ps setup at SS with 5% OCV, 8 ps hold at SS and FF  Unchanged
+Port budgets from the mean clock arrival  Ingest 400 ps, output 500 ps, register port 4.5 ns     Unchanged in absolute time
+Crossings and asynchronous inputs         1.0 ns                                                 0.8 ns
+Clock insertion, skew, slew at TT         350 ps, 80 ps, 60 ps                                   Unchanged
+SLVT share                                At most 28% of cells                                   Unchanged
+Die and pins                              132.57 x 265.14 um, pins as released                   Unchanged
+Signal layers                             M1 to M7                                               Unchanged
+4-pass tile at four lanes                 At most 1,100 cycles                                   Unchanged
+Static IR drop, block share per rail      2.5%                                                   2.4%
+========================================  =====================================================  ==========================
+
+The port budgets leave the block 433 ps of the cycle behind an input and 333 ps ahead of an output, before uncertainty.
+The grade is a drop-in replacement with every pin at the same place on the same layer, and sign-off of ``occ_1200`` compares its die and pins with the routed ``occ``.
+Macros, power grid and clock tree inside the outline may move.
+The ECO keeps the released rules, with the SRAM placement, pins and clock tree of ``occ_1200`` frozen.
+
+Closing timing
+--------------
+
+The shorter period takes 167 ps from every path.
+The release's worst base path, the ingest's initial-label argmin (18 cells from one beat's data terms to ``stage1_label``), had +110 ps and drops to about -57 ps.
+The ingest's vector-distance cone read +76 ps before the outline was fixed (about -91 ps), and the ECO's worst path had +100 ps (about -66 ps).
+We name each failing cone (ingest argmin, vector distance and curve, bank read, recurrence, ECO decode) in the run record and close them in this order:
+
+* Synthesis and repair aim at 0.833 ns with LVT first and SLVT only where a path still needs it.
+  Synthesis of the release maps 95% of cells to RVT and the layout holds 2.5% SLVT, and the argmin cone's 13 RVT cells carry about 525 ps, of which LVT saves about a fifth (about 105 ps against the 57 ps missing).
+* Each lane's argmin stage is placed next to its own row register and the next lane's, to keep the label wire to the lane below short.
+* The ECO's slow net is the old-label decode (``tie_labels`` through a NOR2 of fanout 16 to the carry-in), not the enable, which acts cycles earlier at the delay line's input.
+  The 1.2 GHz ECO splits the decode per argmin tree and builds its cells on that path in faster Vt, within the 500 cells, and is tried on ``occ_1200`` before that layout is frozen for it.
+* The RTL changes only for a path that the steps above cannot close.
+  Outside the recurrence a change may add a pipeline stage where *Cerveteri-OCC ports and registers* leaves the latency free, and inside it the update stays cycle-exact.
+
+Layout of the grade
+-------------------
+
+The grade's settings (``flow/settings_1200.tcl``) differ from the released ones in four places.
+
+* Pins. Every signal pin is placed from ``flow/pins_released.tcl``, which ``scripts/pin_placement.py`` writes from the released layout, because the pin placer follows the netlist and moved 210 pins on the first try.
+* Grid. The label plane and the east bank column lie east of the last M9 strap of either rail, so their current runs sideways on M8 and M7. The M8 pitch is halved over the whole core, since M8 carries no signals, and one M7 pair is added east of the last M9 straps.
+* Setup margin. Repair keeps 40 ps of setup margin after the tree and 20 ps at placement, where the released flow keeps 10 and 0, so that extraction and the ECO find room.
+* Hold margin. Repair keeps 20 ps of hold margin instead of 10 ps, because detailed routing and extraction took 6 to 7 ps of the margin and left ``scan_in[7]`` at 3.9 ps at FF in the released layout.
+
+The tie-break ECO of the grade is a script of its own (``eco/eco_1200.tcl``), because the released one must stay as it is and names the carry-in gates as the released synthesis did.
+It finds each carry-in gate through its tie cell, builds the split decode in LVT, hands out chain places by a minimum-cost flow over the added wire and pads short hold paths at the new flops (run record *Speed grade 1.2 GHz*).
+
+Power and IR share
+------------------
+
+The specification's SRAM power scales with the clock to 3.0 mW per 256x64, 3.6 mW for the 2048x39 and 1.8 mW per 64x64.
+
+======================================  ============  ================
+Load                                    1.0 GHz (mW)  1.2 GHz (mW)
+======================================  ============  ================
+8 x 256x64                              20.0          24.0
+2048x39                                 3.0           3.6
+2 x 64x64                               3.0           3.6
+SRAMs, specification                    26.0          31.2
+Logic and clock tree, workload run      27.4          33.5
+SRAMs as the sign-off tool counts them  62.5          74.7
+Total                                   89.9          108.2
+======================================  ============  ================
+
+The 1.2 GHz figures come from the sign-off of commit 2c260eb and are estimates, because the SRAMs have typical views only.
+The logic power rises by about a fifth with the clock, and extra SLVT cells add leakage, so we report both at each grade (README, targets table).
+
+The SoC's drop comes from the block's current through the SoC grid and bumps.
+Its 0.5% was set at about 128 mA and grows to about 0.6% at about 154 mA (estimate), so the block's share at 1.2 GHz is 2.4% per rail.
+The released 2.04% on VSS scales to about 2.45%, or 2.7% from the 2.26% of an earlier layout of the same netlist.
+The 1.2 GHz grid therefore adds straps near the label plane, where the worst drop sat, and aims at about 2.2%.
+Sign-off holds the block to the specification's 3% per rail, so the 2.4% share is checked against its IR report in the README's targets table.
+``occ_1200`` reads 1.41% on VDD and 1.53% on VSS in the sign-off of commit 2c260eb, both at the label plane, so the block keeps 0.87 points of margin within its 2.4% share.
+
+Crossings and resets
+--------------------
+
+The minimum reset length of 4 core cycles (section Minimum reset lengths) counts from the port's fall and assumes that the fall reaches the first synchronizer stage within one core cycle.
+The released bound of 1.0 ns is 1.2 cycles at 0.833 ns.
+A fall that takes that long is caught one edge later, and a reset of minimum length could then rise before the last flops have taken it.
+The grade bounds the raw reset inputs and the register-port crossings at 0.8 ns, inside one core cycle, and keeps the minimum at 4 cycles (3.33 ns).
+The testbench runs every test, the minimum-reset test included, at a core period of 0.833 ns for the grade.
+
+Levels and builds
+-----------------
+
+==================  =======  ===========================================  ==============================
+Level               Clock    Built from                                   Sign-off configuration
+==================  =======  ===========================================  ==============================
+``occ``             1.0 GHz  Released RTL, settings and constraints       ``signoff/occ.toml``
+``occ_eco``         1.0 GHz  Tie-break ECO on the routed ``occ``          ``signoff/occ_eco.toml``
+``occ_1200``        1.2 GHz  Released RTL, the grade's own settings       ``signoff/occ_1200.toml``
+``occ_eco_1200``    1.2 GHz  Tie-break ECO on the routed ``occ_1200``     ``signoff/occ_eco_1200.toml``
+==================  =======  ===========================================  ==============================
+
+The four levels build from one checkout, each in a folder of its own under ``build/``, and ``make signoff`` rebuilds all of them.
+The released RTL, flow settings and ECO script stay unchanged, because the ECO script edits the frozen base netlist cell by cell and any RTL edit re-maps the whole block (run record *Trial of the tie-break ECO*).
+The grade's settings are in ``flow/settings_1200.tcl``, read after ``flow/settings.tcl``.
+``constraints/occ_1200_func.sdc`` and ``constraints/occ_1200_shift.sdc`` set the core period and the 0.8 ns bound and then read the released constraints.
+An RTL change for the grade, if one is ever needed, is a patch applied to a copy of the RTL for the two 1.2 GHz levels only, with the tie-break patch after it.

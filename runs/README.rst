@@ -115,7 +115,8 @@ Overflow is global-route overflow and DRC the router's markers.
      - +9.5
      - 0
      - 0
-     - +276 cells, 53%
+     - +276 cells
+     - 53
    * - Base on the 2:1 die, clean checkout of 7ad1f38
      - `signoff_clean.rst <signoff_clean.rst>`_
      - sign-off (SIGNOFF PASS, own checks pass)
@@ -156,8 +157,98 @@ Overflow is global-route overflow and DRC the router's markers.
      - 0
      - 8,236, 8,273
      - 53.3, 53.5
+   * - Released layout timed at 0.833 ns, cone report
+     - `speed_grade.rst <speed_grade.rst>`_
+     - finished layout of ``occ``
+     - -77.4
+     - -
+     - -
+     - -
+     - -
+     - 8,236
+     - 53.3
+   * - ``occ_1200``, first layout, released margins and pin placer
+     - `speed_grade.rst <speed_grade.rst>`_
+     - sign-off of slack, electrical and frozen (210 pins moved)
+     - +41.8
+     - 0
+     - +14.5
+     - 0
+     - 0
+     - -
+     - -
+   * - ``occ_1200``, released pins, b7f0f2b
+     - `speed_grade.rst <speed_grade.rst>`_
+     - sign-off (all checks but the record passed, IR 2.45% over the 2.4% share)
+     - +39.7
+     - 0
+     - +15.3
+     - 0
+     - 0
+     - 8,469
+     - 54.0
+   * - ``occ_1200``, released pins, M8 and M7 straps, 40 ps setup margin, a29976b
+     - `speed_grade.rst <speed_grade.rst>`_
+     - finish (flow's extraction)
+     - +64.8
+     - 0
+     - +12.9
+     - 0
+     - 0
+     - -
+     - 54
+   * - ``occ_eco_1200``, trial of the grade's ECO script, +421 cells
+     - `speed_grade.rst <speed_grade.rst>`_
+     - sign-off (all checks but the record passed)
+     - +68.2
+     - 0
+     - +13.6
+     - 0
+     - 0
+     - 8,513
+     - 54.2
+   * - Clean checkout of 2c260eb, ``occ_1200``
+     - `release_1_1.rst <release_1_1.rst>`_, `speed_grade.rst <speed_grade.rst>`_
+     - sign-off (SIGNOFF PASS, own checks pass)
+     - +69.3
+     - 0
+     - +13.8
+     - 0
+     - 0
+     - 8,463
+     - 54.0
+   * - Clean checkout of 2c260eb, ``occ_eco_1200``, +421 cells
+     - `release_1_1.rst <release_1_1.rst>`_, `speed_grade.rst <speed_grade.rst>`_
+     - sign-off (SIGNOFF PASS, own checks pass)
+     - +68.2
+     - 0
+     - +13.6
+     - 0
+     - 0
+     - 8,513
+     - 54.2
+   * - Clean checkout of 2c260eb, ``occ`` and ``occ_eco``
+     - `release_1_1.rst <release_1_1.rst>`_
+     - sign-off (SIGNOFF PASS, own checks pass, figures as released)
+     - +109.6, +100.4
+     - 0
+     - +3.9, +4.0
+     - 0
+     - 0
+     - 8,236, 8,273
+     - 53.3, 53.5
+   * - Release runs of all four levels, 2c260eb build
+     - `release_1_1.rst <release_1_1.rst>`_
+     - release sign-off
+     - @REL_SETUP@
+     - 0
+     - @REL_HOLD@
+     - 0
+     - 0
+     - -
+     - -
 
-``signoff.csv`` holds the figures of the clean run of commit 7ad1f38, written by ``signoff run --record``, and the sign-off command compares later runs with it.
-``layout.png`` and ``layout_eco.png`` are the routed base and ECO layouts of that run, drawn by ``make picture-final`` and ``make eco-picture`` (the ECO's new cells circled in red) and reduced with ImageMagick (``convert final.png -resize 260x -colors 64``).
-``signoff/`` holds excerpts of that run for both revisions, written by ``make excerpts``.
-
+``signoff.csv`` holds the figures of the clean run of commit 2c260eb for all four levels, written by ``signoff run --record``, and the sign-off command compares later runs with it.
+``layout.png`` and ``layout_eco.png`` are the routed 1.0 GHz base and ECO layouts of release 1.0, whose sign-off figures the 2c260eb build reproduced, and ``layout_1200.png`` and ``layout_eco_1200.png`` are the 1.2 GHz ones of the 2c260eb run.
+They are drawn by ``make picture-final`` and ``make eco-picture`` (the ECO's new cells circled in red) and reduced with ImageMagick (``convert final.png -resize 260x -colors 64``).
+``signoff/`` holds excerpts of the 2c260eb run for all four levels, written by ``make excerpts``.
