@@ -158,7 +158,7 @@ A supply path that gives 0.5% for the released block therefore gives about 0.6% 
 The block grid takes the remaining 2.4% of the specification's 3% per rail.
 
 ==========================================  ================  ================
-Sign-off of commit 2c260eb                  ``occ_1200``      ``occ_eco_1200``
+Sign-off of commit 744bdac                  ``occ_1200``      ``occ_eco_1200``
 ==========================================  ================  ================
 Mean ``clk_core`` arrival, SS               288.4 ps          288.8 ps
 Mean ``clk_core`` arrival, FF               174.5 ps          174.8 ps

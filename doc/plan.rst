@@ -671,7 +671,7 @@ SRAMs as the sign-off tool counts them  62.5          74.7
 Total                                   89.9          108.2
 ======================================  ============  ================
 
-The 1.2 GHz figures come from the sign-off of commit 2c260eb and are estimates, because the SRAMs have typical views only.
+The 1.2 GHz figures come from the sign-off of commit 744bdac and are estimates, because the SRAMs have typical views only.
 The logic power rises by about a fifth with the clock, and extra SLVT cells add leakage, so we report both at each grade (README, targets table).
 
 The SoC's drop comes from the block's current through the SoC grid and bumps.
@@ -679,7 +679,7 @@ Its 0.5% was set at about 128 mA and grows to about 0.6% at about 154 mA (estima
 The released 2.04% on VSS scales to about 2.45%, or 2.7% from the 2.26% of an earlier layout of the same netlist.
 The 1.2 GHz grid therefore adds straps near the label plane, where the worst drop sat, and aims at about 2.2%.
 Sign-off holds the block to the specification's 3% per rail, so the 2.4% share is checked against its IR report in the README's targets table.
-``occ_1200`` reads 1.41% on VDD and 1.53% on VSS in the sign-off of commit 2c260eb, both at the label plane, so the block keeps 0.87 points of margin within its 2.4% share.
+``occ_1200`` reads 1.41% on VDD and 1.53% on VSS in the sign-off of commit 744bdac, both at the label plane, so the block keeps 0.87 points of margin within its 2.4% share.
 
 Crossings and resets
 --------------------

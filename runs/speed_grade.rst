@@ -4,7 +4,7 @@ Speed grade 1.2 GHz
 The 1.2 GHz grade lays the released RTL out again for a ``clk_core`` period of 0.833 ns on the released outline and pins (level ``occ_1200``), and applies the tie-break ECO to that layout by a script of its own (level ``occ_eco_1200``).
 No RTL change was needed.
 This record follows the grade from the released layout timed at 0.833 ns to the signed-off layouts, cone by cone, and gives the ECO's trial.
-Figures marked *clean* come from the clean-checkout sign-off of commit 2c260eb (run record *Release 1.1*), and the others from working-tree builds of the commits named with them. The working-tree layouts of 2c260eb equal the clean ones byte for byte.
+Figures marked *clean* come from the clean-checkout sign-off of commit 744bdac (run record *Release 1.1*), and the others from working-tree builds of the commits named with them. The final DEF files of the working-tree build of 2c260eb equal those of the clean build byte for byte, and no layout input changed after that commit.
 
 Cones at 0.833 ns
 -----------------
@@ -96,7 +96,7 @@ ECO trial on occ_1200
 
 We ran the released ECO script on the routed ``occ_1200`` before freezing it for the ECO.
 It stopped at its first compare-select node with ``eco: no carry-in gate``, because synthesis at 0.833 ns names the carry-in majority gate ``_45_`` where the released netlist has ``_42_``.
-The released script must stay as it is, so the grade's ECO is ``eco/eco_1200.tcl``, the released script with these changes:
+The released script must stay as it is, so the grade's ECO is ``eco/eco_1200.tcl``, a copy of the released script with the changes below. The two scripts therefore share most of their lines, and a fix to the shared part must be made in both.
 
 - Each carry-in gate is found through its tie cell, and the script stops unless each node has exactly one majority gate with one tied input.
 - Each argmin tree has its own first-level decode (one LVT NOR2 for the low node and one for the high node), where the released ECO shared one NOR2 with 16 loads per lane and node column.
