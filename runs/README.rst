@@ -207,7 +207,7 @@ Overflow is global-route overflow and DRC the router's markers.
      - 0
      - 8,513
      - 54.2
-   * - Clean checkout of 2c260eb, ``occ_1200``
+   * - Clean checkout of 744bdac, ``occ_1200``
      - `release_1_1.rst <release_1_1.rst>`_, `speed_grade.rst <speed_grade.rst>`_
      - sign-off (SIGNOFF PASS, own checks pass)
      - +69.3
@@ -217,7 +217,7 @@ Overflow is global-route overflow and DRC the router's markers.
      - 0
      - 8,463
      - 54.0
-   * - Clean checkout of 2c260eb, ``occ_eco_1200``, +421 cells
+   * - Clean checkout of 744bdac, ``occ_eco_1200``, +421 cells
      - `release_1_1.rst <release_1_1.rst>`_, `speed_grade.rst <speed_grade.rst>`_
      - sign-off (SIGNOFF PASS, own checks pass)
      - +68.2
@@ -227,7 +227,7 @@ Overflow is global-route overflow and DRC the router's markers.
      - 0
      - 8,513
      - 54.2
-   * - Clean checkout of 2c260eb, ``occ`` and ``occ_eco``
+   * - Clean checkout of 744bdac, ``occ`` and ``occ_eco``
      - `release_1_1.rst <release_1_1.rst>`_
      - sign-off (SIGNOFF PASS, own checks pass, figures as released)
      - +109.6, +100.4
@@ -237,18 +237,18 @@ Overflow is global-route overflow and DRC the router's markers.
      - 0
      - 8,236, 8,273
      - 53.3, 53.5
-   * - Release runs of all four levels, 2c260eb build
+   * - Release runs of all four levels, 744bdac build
      - `release_1_1.rst <release_1_1.rst>`_
      - release sign-off
-     - @REL_SETUP@
+     - +109.6, +100.4, +69.3, +68.2
      - 0
-     - @REL_HOLD@
+     - +3.9, +4.0, +13.8, +13.6
      - 0
      - 0
      - -
      - -
 
-``signoff.csv`` holds the figures of the clean run of commit 2c260eb for all four levels, written by ``signoff run --record``, and the sign-off command compares later runs with it.
-``layout.png`` and ``layout_eco.png`` are the routed 1.0 GHz base and ECO layouts of release 1.0, whose sign-off figures the 2c260eb build reproduced, and ``layout_1200.png`` and ``layout_eco_1200.png`` are the 1.2 GHz ones of the 2c260eb run.
+``signoff.csv`` holds the figures of the clean run of commit 744bdac for all four levels, written by ``signoff run --record``, and the sign-off command compares later runs with it.
+``layout.png`` and ``layout_eco.png`` are the routed 1.0 GHz base and ECO layouts of release 1.0, whose sign-off figures the 744bdac build reproduced, and ``layout_1200.png`` and ``layout_eco_1200.png`` are the 1.2 GHz ones of the 744bdac run.
 They are drawn by ``make picture-final`` and ``make eco-picture`` (the ECO's new cells circled in red) and reduced with ImageMagick (``convert final.png -resize 260x -colors 64``).
-``signoff/`` holds excerpts of the 2c260eb run for all four levels, written by ``make excerpts``.
+``signoff/`` holds excerpts of the 744bdac run for all four levels, written by ``make excerpts``.
