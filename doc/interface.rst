@@ -308,7 +308,7 @@ Registers marked staged belong to the configuration set (see Configuration commi
      - CONTROL
      - RW
      - 0x00000000
-     - [0] TIE_PREVIOUS, ECO revision only. In the base the register reads 0 and ignores writes.
+     - [0] TIE_PREVIOUS, on revisions with INFO feature bit 8 only. Elsewhere the register reads 0 and ignores writes.
    * - 0x04
      - COMMIT
      - RW
@@ -318,7 +318,7 @@ Registers marked staged belong to the configuration set (see Configuration commi
      - STATUS
      - RO, W1C
      - 0x00000002
-     - [0] FRAMING_ERROR, sticky, cleared by writing 1. [1] IDLE, read only and live.
+     - [0] FRAMING_ERROR, sticky, cleared by writing 1. [1] IDLE, read only and live. [2] TILE_DROPPED, on revisions with INFO feature bit 9 only (elsewhere it reads 0), sticky, cleared by writing 1 (see Dropped tiles).
    * - 0x0C
      - FRAME
      - RW, staged
@@ -363,13 +363,15 @@ Registers marked staged belong to the configuration set (see Configuration commi
      - INFO
      - RO
      - 0x00000004
-     - [3:0] LANES. [11:8] revision, 0 for the base and 1 for the ECO. The reset column shows the base at four lanes.
+     - [3:0] LANES. [11:8] feature bits: [8] the tie-break rule (CONTROL.TIE_PREVIOUS), [9] STATUS.TILE_DROPPED, [11:10] 0. The reset column shows the base at four lanes.
 
 Curve entry k (6 bits) sits in CURVEn with n = k div 4, at bits [8i+5:8i] with i = k mod 4.
 The reset curve is entry k = 4k.
 
 Penalty entry P[a][b] (4 bits, a the block's own label, b the neighbour's) sits in nibble 4a + b of PENALTY0 for a = 0 and 1, and in nibble 4(a-2) + b of PENALTY1 for a = 2 and 3.
 The reset table is 0 on the diagonal and 4 elsewhere.
+
+INFO[11:8] reads 0 on the base revision, 1 on the tie-break revision, 2 on the base with TILE_DROPPED added in metal and 3 on the tie-break revision with TILE_DROPPED added in metal.
 
 STATUS.IDLE is 1 when no tile is being loaded, relaxed or output and no initial-label word is waiting.
 Beats that are discarded do not clear it.
@@ -415,6 +417,30 @@ A framing error sets STATUS.FRAMING_ERROR, drops the tile in progress together w
 A beat that carries both flags starts the new frame (and takes a pending commit) and is then an error by the first case, so that frame is discarded.
 After a core reset the ingest also discards beats until a beat with ``s_axis_tuser`` = 1, without setting the error bit.
 
+Dropped tiles
+=============
+
+STATUS.TILE_DROPPED tells software that a frame has tiles without labels.
+It exists on the revisions that read INFO bit 9 as 1, and reads 0 elsewhere.
+
+A tile counts as dropped when the ingest has taken at least one of its beats and then drops it without output, which happens in two ways:
+
+* a framing error on a later beat of the tile (see Framing errors), including a beat at the tile's last position whose ``s_axis_tlast`` is 0, and a beat that carries both flags,
+* a beat with ``s_axis_tuser`` = 1 that cuts the tile short.
+
+These do not count:
+
+* a beat that is discarded, or a framing error while no tile is in progress (on a tile's first beat, where a frame's first beat is expected, or while discarding),
+* a beat with ``s_axis_tuser`` = 1 that arrives between tiles,
+* a tile whose last beat has been taken with ``s_axis_tlast`` = 1. It is complete and is output, even while its last entries are still being written, because the ingest accepts no further beat until the tile is loaded, so no beat can cut it short,
+* tiles dropped by a core reset.
+
+In the cycle in which the ingest drops a counted tile, TILE_DROPPED is set.
+It stays set until software writes STATUS with bit 2 set, and bits 0 and 2 clear independently.
+A drop in the cycle of the clearing write leaves the bit set, as a framing error does for FRAMING_ERROR.
+A core reset clears it, and a register-port reset alone leaves it.
+A framing error that drops a tile sets both FRAMING_ERROR and TILE_DROPPED.
+
 Resets
 ======
 
@@ -443,8 +469,8 @@ After release the first transfer can happen in the cycle after the synchronized 
      - Untouched
      - As for ``rst_core_n``
    * - Register values
-     - Reset values, in both sets
-     - Kept
+     - Reset values, in both sets. STATUS.FRAMING_ERROR and STATUS.TILE_DROPPED 0.
+     - Kept, TILE_DROPPED too
      - Reset values
    * - Request in flight
      - Completes. If the core had not performed it before the reset, it does so after the reset.
@@ -550,6 +576,8 @@ The core performs each register access in a single ``clk_core`` cycle.
      - Reads 1
    * - STATUS written with bit 0 set in the cycle of a new framing error
      - FRAMING_ERROR stays 1
+   * - STATUS written with bit 2 set in the cycle of a counted tile drop
+     - TILE_DROPPED stays 1
    * - Staged register written during a frame
      - No effect on that frame or its tiles
    * - Any access during a core reset

@@ -240,6 +240,7 @@ class OccModel:
         self.commit_pending = False
         self.control = 0
         self.framing_error = False
+        self.tile_dropped = False
         self.discarding = True
         self.awaiting_frame = False
         self.frame = self.active
@@ -248,9 +249,18 @@ class OccModel:
         self.tile_blocks = []
         self.above = [None] * FRAME_COLUMNS
 
+    # INFO[11:8] feature bits
+    @property
+    def has_tie_previous(self):
+        return bool(self.revision & 1)
+
+    @property
+    def has_tile_dropped(self):
+        return bool(self.revision & 2)
+
     @property
     def tie_previous(self):
-        return self.revision >= 1 and bool(self.control & 1)
+        return self.has_tie_previous and bool(self.control & 1)
 
     # REGISTER PORT
 
@@ -259,12 +269,15 @@ class OccModel:
         data &= 0xFFFFFFFF
         if address in STAGED_MASKS:
             self.staged[address] = data & STAGED_MASKS[address]
-        elif address == CONTROL and self.revision >= 1:
+        elif address == CONTROL and self.has_tie_previous:
             self.control = data & 1
         elif address == COMMIT and data & 1:
             self.commit_pending = True
-        elif address == STATUS and data & 1:
-            self.framing_error = False
+        elif address == STATUS:
+            if data & 1:
+                self.framing_error = False
+            if data & 4:
+                self.tile_dropped = False
 
     def read_register(self, address):
         address &= 0xFC
@@ -276,7 +289,8 @@ class OccModel:
             return int(self.commit_pending)
         if address == STATUS:
             idle = not self.tile_blocks
-            return int(self.framing_error) | (int(idle) << 1)
+            dropped = self.has_tile_dropped and self.tile_dropped
+            return int(self.framing_error) | (int(idle) << 1) | (int(dropped) << 2)
         if address == INFO:
             return self.lanes | (self.revision << 8)
         return 0
@@ -289,7 +303,14 @@ class OccModel:
             return self.frame.height_rows - TILE_ROWS * (tile_rows - 1)
         return TILE_ROWS
 
+    # A tile with some beats taken and its last beat still to come is lost.
+    def drop_tile(self):
+        if self.tile_blocks:
+            self.tile_dropped = True
+        self.tile_blocks = []
+
     def start_frame(self):
+        self.drop_tile()
         if self.commit_pending:
             self.active = config_from_staged(self.staged)
             self.commit_pending = False
@@ -298,12 +319,11 @@ class OccModel:
         self.awaiting_frame = False
         self.tile_row = 0
         self.tile_column = 0
-        self.tile_blocks = []
 
     def framing_fault(self):
         self.framing_error = True
         self.discarding = True
-        self.tile_blocks = []
+        self.drop_tile()
 
     def push_beat(self, beat):
         if beat.user:

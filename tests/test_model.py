@@ -306,6 +306,87 @@ def test_eco_enable_only_in_eco_revision():
     assert model.tie_previous and model.read_register(CONTROL) == 1
 
 
+# DROPPED TILES
+
+def dropped_model(revision=2):
+    return small_model(Config(2, 1, 1, 2, tuple(range(16)), potts(3)), revision)
+
+
+def dropped_bit(model):
+    return (model.read_register(STATUS) >> 2) & 1
+
+
+def test_info_feature_bits():
+    assert [OccModel(revision).read_register(INFO) for revision in range(4)] == [4, 0x104, 0x204, 0x304]
+    assert not OccModel(revision=2).has_tie_previous and OccModel(revision=3).tie_previous is False
+
+
+def test_tuser_cutting_a_tile_sets_dropped():
+    model = dropped_model()
+    tile = single_row_tile(1)
+    model.run(tile[:10])
+    assert dropped_bit(model) == 0
+    outputs = model.run(tile)
+    assert dropped_bit(model) == 1 and not model.framing_error
+    assert len(outputs) == 2
+    model.write_register(STATUS, 1)
+    assert dropped_bit(model) == 1
+    model.write_register(STATUS, 4)
+    assert dropped_bit(model) == 0
+
+
+def test_framing_error_inside_a_tile_sets_both_bits():
+    model = dropped_model()
+    tile = single_row_tile(1)
+    bad = tile[:5] + [Beat(tile[5].data, True, False)]
+    model.run(bad)
+    assert model.read_register(STATUS) & 5 == 5
+    model.write_register(STATUS, 1)
+    assert model.read_register(STATUS) & 5 == 4
+
+
+def test_last_beat_without_tlast_drops_the_tile():
+    model = dropped_model()
+    tile = single_row_tile(1)
+    model.run(tile[:-1] + [Beat(tile[-1].data, False, False)])
+    assert model.read_register(STATUS) & 5 == 5
+
+
+def test_errors_and_frame_starts_between_tiles_do_not_count():
+    model = dropped_model()
+    tiles = single_row_tile(1) + single_row_tile(2, first=False)
+    model.run(tiles[:64] + [Beat(0, True, True)])
+    assert model.framing_error and dropped_bit(model) == 0
+    model.run(tiles[:64] + [Beat(0, True, False)])
+    assert dropped_bit(model) == 0
+    model.run(single_row_tile(3))
+    assert dropped_bit(model) == 0
+    model.run(tiles[:64] + [Beat(0, False, False)] * 3)
+    assert dropped_bit(model) == 0
+
+
+def test_tuser_with_tlast_inside_a_tile_counts():
+    model = dropped_model()
+    tile = single_row_tile(1)
+    model.run(tile[:20] + [Beat(0, True, True)])
+    assert model.read_register(STATUS) & 5 == 5
+
+
+def test_dropped_reads_zero_without_the_feature():
+    for revision in (0, 1):
+        model = dropped_model(revision)
+        model.run(single_row_tile(1)[:10] + single_row_tile(1))
+        assert model.tile_dropped and dropped_bit(model) == 0
+
+
+def test_core_reset_clears_dropped():
+    model = dropped_model()
+    model.run(single_row_tile(1)[:10] + single_row_tile(1))
+    assert dropped_bit(model) == 1
+    model.reset()
+    assert dropped_bit(model) == 0
+
+
 # FRAME GEOMETRY
 
 def test_8k_height_with_short_last_tile_row():
