@@ -50,7 +50,13 @@ $(RESULTS)/4_1_global_place.sums: $(RESULTS)/3_pdn.odb $(SDC_FILES) flow/global_
 $(RESULTS)/4_1_global_place.odb: $(RESULTS)/4_1_global_place.sums
 	$(call run_stage,global_place,4_1_global_place)
 
-$(RESULTS)/4_2_scan_stitch.sums: $(RESULTS)/4_1_global_place.odb $(SDC_FILES) flow/scan_stitch.tcl $(FLOW_COMMON)
+# Spare cells go in after global placement, so that they sit among the logic
+# they may serve, and before the scan stitch and the tree, which take their flops.
+$(RESULTS)/4_1_spares.sums: $(RESULTS)/4_1_global_place.odb $(SDC_FILES) flow/spares.tcl $(FLOW_COMMON)
+$(RESULTS)/4_1_spares.odb: $(RESULTS)/4_1_spares.sums
+	$(call run_stage,spares,4_1_spares)
+
+$(RESULTS)/4_2_scan_stitch.sums: $(RESULTS)/4_1_spares.odb $(SDC_FILES) flow/scan_stitch.tcl $(FLOW_COMMON)
 $(RESULTS)/4_2_scan_stitch.odb $(RESULTS)/4_2_scan_stitch.v &: $(RESULTS)/4_2_scan_stitch.sums
 	$(call run_stage,scan_stitch,4_2_scan_stitch)
 

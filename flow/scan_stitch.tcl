@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 
-read_db $results_dir/4_1_global_place.odb
+read_db $results_dir/4_1_spares.odb
 read_constraints
 set_routing_layers -signal $signal_layers -clock $clock_layers
 

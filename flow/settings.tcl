@@ -73,6 +73,33 @@ set place_density 0.62
 set place_seed 1
 set place_setup_margin 0
 
+# SPARE CELLS
+# Clusters for metal-only changes are placed after global placement. Control
+# units get a site within 20 um of every register, lanes within 30 um and every
+# cell within 40 um. The register block and the ingest take the larger mix,
+# sized from the trial of the TILE_DROPPED change so that their clusters hold
+# that change twice over.
+set spare_prefix spare_
+set spare_flavor ASAP7_75t_R
+set spare_mix {NAND2x1 NAND2x1 NOR2x1 NOR2x1 AND2x2 OR2x2 NAND3x1 NOR3x1 AND3x1 OR3x1 AO22x1 OA22x2 XOR2x1 INVx1 INVx1 BUFx8 INVx8}
+set spare_control_mix {
+  NOR2x1 NOR2x1 NOR2x1 NOR2x1 NAND2x1 NAND2x1 NAND2x1 OR2x2 OR2x2 OR2x2 AND2x2 AND2x2
+  AND3x1 AND3x1 AND3x1 NOR3x1 NOR3x1 NOR3x1 NAND3x1 NAND3x1 INVx1 INVx1
+  OR3x1 AO22x1 OA22x2 XOR2x1 BUFx8 INVx8
+}
+set spare_flop SDFHx1
+set spare_tie_low TIELOx1
+set spare_control_units {regs ingest sequencer label_output}
+set spare_large_units {regs ingest}
+set spare_lane_pattern lanes*
+set spare_control_radius 20
+set spare_lane_radius 30
+set spare_core_radius 40
+set spare_register_clock_unit regs
+set spare_register_clock_flops 2
+# A metal-only change routes its new wiring on these layers.
+set metal_change_layers M2-M4
+
 # SCAN
 set scan_flop_pattern {^DFF([HL])QN(x[0-9]+)_(ASAP7_75t_[A-Z]+)$}
 set scan_twin_replacement {SDF\1\2_\3}
@@ -103,9 +130,11 @@ set clock_gate_pattern ICG*
 
 # TIMING REPAIR
 set repair_setup_margin 10
-# Extracted hold at the fast corner came out up to 9 ps below the global-route
-# estimate on port paths, so the repair keeps 10 ps in hand.
-set repair_hold_margin 10
+# Detailed routing and extraction took up to 9 ps of hold at the fast corner
+# from the global-route estimate, and a margin of 10 ps left 3.9 ps on a port
+# path at sign-off, so the repair keeps 20 ps. A margin of 25 ps cost 4,000
+# more hold buffers in the 1.2 GHz grade.
+set repair_hold_margin 20
 # Extracted slews came out up to 5% over the global-route estimate.
 set repair_slew_margin 10
 set repair_cap_margin 10

@@ -4,10 +4,6 @@
 # extraction find room, and the placement repair aims at 20 ps.
 set place_setup_margin 20
 set repair_setup_margin 40
-# Detailed routing and extraction took 6 to 7 ps of hold at the fast corner
-# from the global-route estimate, so the repair keeps 20 ps. A margin of 25 ps
-# left 20 ps after extraction but cost 4,000 more hold buffers.
-set repair_hold_margin 20
 
 # PINS
 # The grade is a drop-in replacement of the released block, so every pin keeps
