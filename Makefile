@@ -202,6 +202,7 @@ test:
 
 .PHONY: cts route final views picture-final signoff signoff-level drc-seeds
 include eco/eco.mk
+include eco/metal.mk
 include flow/handoff.mk
 
 # RUN EXCERPTS
