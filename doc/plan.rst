@@ -651,8 +651,9 @@ The grade's settings (``flow/settings_1200.tcl``) differ from the released ones 
 * Setup margin. Repair keeps 40 ps of setup margin after the tree and 20 ps at placement, where the released flow keeps 10 and 0, so that extraction and the ECO find room.
 * Hold margin. Repair keeps 20 ps of hold margin instead of 10 ps, because detailed routing and extraction took 6 to 7 ps of the margin and left ``scan_in[7]`` at 3.9 ps at FF in the released layout.
 
-The tie-break ECO of the grade is a script of its own (``eco/eco_1200.tcl``), because the released one must stay as it is and names the carry-in gates as the released synthesis did.
-It finds each carry-in gate through its tie cell, builds the split decode in LVT, hands out chain places by a minimum-cost flow over the added wire and pads short hold paths at the new flops (run record *Speed grade 1.2 GHz*).
+Both grades run the tie-break ECO script ``eco/eco.tcl``, which finds each carry-in gate through its tie cell, because synthesis names that gate differently in each grade.
+The grade's choices are set in the section *TIE-BREAK ECO* of ``flow/settings_1200.tcl``: it builds the split decode in LVT, hands out chain places by a minimum-cost flow over the added wire and pads short hold paths at the new flops (run record *Speed grade 1.2 GHz*).
+With the released settings the script rebuilds the released ``occ_eco`` database bit for bit.
 
 Power and IR share
 ------------------

@@ -1,16 +1,14 @@
 # ECO PATHS
-# Each grade takes the tie-break ECO on its own routed base.
-# The released script stays as it was, so that occ_eco rebuilds as released,
-# and the grade has a script of its own.
+# Each grade takes the tie-break ECO on its own routed base, by one script that
+# reads the grade's choices from the settings.
 ifeq ($(LEVEL),occ_1200)
 ECO_LEVEL := occ_eco_1200
 ECO_RESULTS := build/eco_1200
-ECO_SCRIPT := eco/eco_1200.tcl
 else
 ECO_LEVEL := occ_eco
 ECO_RESULTS := build/eco
-ECO_SCRIPT := eco/eco.tcl
 endif
+ECO_SCRIPT := eco/eco.tcl
 ECO_REPORTS := $(ECO_RESULTS)/reports
 ECO_LOGS := $(ECO_RESULTS)/logs
 ECO_SOURCE := $(ECO_RESULTS)/source

@@ -26,6 +26,27 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# SPARE CELLS
+proc spare {inst} {
+  return [string equal -length [string length $::spare_prefix] $::spare_prefix [$inst getName]]
+}
+
+proc spare_state {inst} {
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    lappend pins [[$iterm getMTerm] getName] [expr {$net eq "NULL" ? "" : [$net getName]}]
+  }
+  return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $pins]
+}
+
+set spare_start [dict create]
+foreach inst [$block getInsts] {
+  if {[spare $inst]} {
+    dict set spare_start [$inst getName] [spare_state $inst]
+  }
+}
+
 remove_fillers
 global_route -start_incremental
 
@@ -85,19 +106,30 @@ proc add_cell {master_name name pins} {
   return $inst
 }
 
+# A cell is regular threshold unless its name gives the flavor (INVx3_L).
+proc library_cell {cell} {
+  if {[regexp {^(.*)_(R|L|SL)$} $cell -> base flavor]} {
+    return ${base}_ASAP7_75t_$flavor
+  }
+  return ${cell}_ASAP7_75t_R
+}
+
 proc gate {cell label args} {
   set net [odb::dbNet_create $::block eco_${label}_out]
-  add_cell ${cell}_ASAP7_75t_R eco_$label [dict create {*}$args Y $net]
+  add_cell [library_cell $cell] eco_$label [dict create {*}$args Y $net]
   return $net
 }
 
 # New flops are scan twins from the start. Their clock, scan input and scan
 # enable are joined once they have a place.
-proc flop {name output data {size 1}} {
-  return [add_cell SDFHx${size}_ASAP7_75t_R $name [dict create D $data QN $output]]
+proc flop {name output data cell} {
+  return [add_cell [library_cell $cell] $name [dict create D $data QN $output]]
 }
 
 proc reconnect {iterm net} {
+  if {[spare [$iterm getInst]]} {
+    error "eco: [[$iterm getInst] getName] is a spare cell"
+  }
   set old [$iterm getNet]
   if {$old ne "NULL"} {
     touch $old
@@ -139,10 +171,7 @@ set control_inverse [odb::dbNet_create $block eco_tie_previous_inverse]
 set next_inverse [gate AO22x1 control_next_inverse A1 $control_write \
   A2 [register_output [indexed regs.port.request_data 0]] B1 $control_keep B2 $control_inverse]
 set control_next [gate NOR2x1 control_next A $next_inverse B $core_reset_inverse]
-
-# The enable runs from the register block to every lane, so its flop is the
-# strongest of the family to keep the slew of that long net inside the limit.
-set control_flop [flop {regs.tie_previous$_DFFE_PP_} $control_inverse $control_next 4]
+set control_flop [flop {regs.tie_previous$_DFFE_PP_} $control_inverse $control_next $eco_control_flop]
 
 # CONTROL AND INFO READS
 # Both read bits join the hold register's existing next-state term by an OR,
@@ -160,23 +189,61 @@ reconnect $hold_pin [gate OR2x2 read_hold_8 A [$hold_pin getNet] B $info_read]
 
 # CARRY-IN PINS
 # Each kept compare-select node has one majority gate whose carry input sits on
-# a tie cell of its own. The tie cell goes with the connection.
+# a tie cell of its own. The tie cell goes with the connection. Synthesis names
+# that gate differently in each grade, so it is found by the tie, not by name.
+# A tie cell that is a spare, or whose net reaches a spare, is never taken.
 set removed_ties {}
+set tie_drivers [dict create]
+set tied_loads {}
+foreach inst [$block getInsts] {
+  if {![string match TIELO* [[$inst getMaster] getName]] || [spare $inst]} {
+    continue
+  }
+  foreach driver [$inst getITerms] {
+    set net [$driver getNet]
+    if {![$driver isOutputSignal] || $net eq "NULL"} {
+      continue
+    }
+    set loads {}
+    set reaches_spare 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [$iterm getInst]
+        if {[spare [$iterm getInst]]} {
+          set reaches_spare 1
+        }
+      }
+    }
+    if {$reaches_spare} {
+      continue
+    }
+    dict set tie_drivers [$net getName] $driver
+    foreach load $loads {
+      lappend tied_loads [$load getName] $load
+    }
+  }
+}
+
 proc carry_in {node net} {
-  set inst [[ord::get_db_block] findInst $node/_42_]
-  if {$inst eq "NULL" || ![string match MAJ* [[$inst getMaster] getName]]} {
+  set prefix $node/
+  set gates [dict create]
+  foreach {name inst} $::tied_loads {
+    if {[string equal -length [string length $prefix] $prefix $name]} {
+      dict set gates $name $inst
+    }
+  }
+  if {[dict size $gates] != 1} {
+    error "eco: [dict size $gates] cells on tie cells in $node, expected one carry-in gate"
+  }
+  set inst [lindex [dict values $gates] 0]
+  if {![string match MAJ* [[$inst getMaster] getName]]} {
     error "eco: no carry-in gate in $node"
   }
   set tied {}
   foreach iterm [$inst getITerms] {
     set old [$iterm getNet]
-    if {![$iterm isInputSignal] || $old eq "NULL"} {
-      continue
-    }
-    foreach driver [$old getITerms] {
-      if {[$driver isOutputSignal] && [string match TIELO* [[[$driver getInst] getMaster] getName]]} {
-        lappend tied $iterm $driver
-      }
+    if {[$iterm isInputSignal] && $old ne "NULL" && [dict exists $::tie_drivers [$old getName]]} {
+      lappend tied $iterm [dict get $::tie_drivers [$old getName]]
     }
   }
   if {[llength $tied] != 2} {
@@ -192,6 +259,15 @@ proc carry_in {node net} {
     odb::dbInst_destroy [$driver getInst]
     odb::dbNet_destroy $old
   }
+}
+
+# A column of tree nodes reads the delay line through a driver of its own, or
+# directly where the grade names no driver cell.
+proc column_driver {cell label net} {
+  if {$cell eq ""} {
+    return $net
+  }
+  return [gate $cell $label A $net]
 }
 
 # LANES
@@ -211,8 +287,7 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
   set bottom [expr {$lane == 0 ? 8 : 7}]   ;# BOTTOM_SLOT of the lane
   lappend lane_clock_source [register [indexed $prefix.row_labels 0]]
 
-  # Delay line of the old label, slot bottom-1 down to 0, in the polarity of the RTL.
-  # Slot 0 feeds all 16 roots, so its flops are the strongest size.
+  # Delay line of the old label, slot bottom-1 down to 0, in the polarity of the RTL
   for {set slot [expr {$bottom - 1}]} {$slot >= 0} {incr slot -1} {
     for {set bit 0} {$bit < 2} {incr bit} {
       if {$slot == $bottom - 1} {
@@ -220,24 +295,42 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
           B [register_output [indexed $prefix.row_labels $bit]]]
       } else {
         set data [gate INVx1 lane${lane}_tie_${slot}_$bit A $line_inverse([expr {$slot + 1}],$bit)]
+        set line_value([expr {$slot + 1}],$bit) $data
       }
       set index [expr {2 * $slot + $bit}]
       set line_inverse($slot,$bit) [odb::dbNet_create $block eco_lane${lane}_tie_labels_${index}_inverse]
-      flop [indexed $prefix.tie_labels $index]\$_DFF_P_ $line_inverse($slot,$bit) $data [expr {$slot == 0 ? 4 : 1}]
+      flop [indexed $prefix.tie_labels $index]\$_DFF_P_ $line_inverse($slot,$bit) $data \
+        [lindex $eco_line_flops [expr {min($slot, [llength $eco_line_flops] - 1)}]]
     }
   }
 
-  # First level prefers label 1 or 3 when it is the old label
-  set slot_one_high [$block findNet eco_lane${lane}_tie_0_1_out]
-  set low_prefer [gate NOR2x2 lane${lane}_low_prefer A $line_inverse(1,0) B $slot_one_high]
-  set high_prefer [gate NOR2x2 lane${lane}_high_prefer A $line_inverse(1,0) B $line_inverse(1,1)]
+  # First-level columns
+  # The low and the high nodes of the 16 trees stand in two columns. Without an
+  # inverter cell of its own, the low column reads the delay line's inverter
+  # that feeds slot 0.
+  set low_column_zero [column_driver $eco_column_buffer lane${lane}_low_column_zero $line_inverse(1,0)]
+  set low_column_one $line_value(1,1)
+  if {$eco_column_inverter ne ""} {
+    set low_column_one [gate $eco_column_inverter lane${lane}_low_column_one A $line_inverse(1,1)]
+  }
+  set high_column_zero [column_driver $eco_column_buffer lane${lane}_high_column_zero $line_inverse(1,0)]
+  set high_column_one [column_driver $eco_column_buffer lane${lane}_high_column_one $line_inverse(1,1)]
 
-  # Root prefers the second pair when the old label is that pair's winner
   for {set pair 0} {$pair < 16} {incr pair} {
+    set tree [indexed $argmin.trees $pair]
+
+    # First level prefers label 1 or 3 when it is the old label, from one
+    # decode per lane or one per tree
+    if {$pair == 0 || $eco_decode_per_tree} {
+      set copy [expr {$eco_decode_per_tree ? "_$pair" : ""}]
+      set low_prefer [gate $eco_decode_cell lane${lane}_low_prefer$copy A $low_column_zero B $low_column_one]
+      set high_prefer [gate $eco_decode_cell lane${lane}_high_prefer$copy A $high_column_zero B $high_column_one]
+    }
+
+    # Root prefers the second pair when the old label is that pair's winner
     set differ [gate XOR2x1 lane${lane}_root_differ_$pair A $line_inverse(0,0) \
       B [register_output [indexed $argmin.high_right $pair]]]
     set root_prefer [gate NOR2x1 lane${lane}_root_prefer_$pair A $line_inverse(0,1) B $differ]
-    set tree [indexed $argmin.trees $pair]
     carry_in $tree.low_node $low_prefer
     carry_in $tree.high_node $high_prefer
     carry_in $tree.root_node $root_prefer
@@ -380,7 +473,9 @@ foreach inst [$block getInsts] {
       }
     }
   }
-  dict lappend flops_on_branch [dict get $branch_of_leaf $leaf_name] $inst
+  if {![spare $inst]} {
+    dict lappend flops_on_branch [dict get $branch_of_leaf $leaf_name] $inst
+  }
   dict incr leaf_load $leaf_name
 }
 set leaf_bound [tcl::mathfunc::max {*}[dict values $leaf_load]]
@@ -518,11 +613,11 @@ proc trace_chain {chain} {
   return $members
 }
 
-# Each new flop goes just ahead of the nearest old flop of a core chain that is
-# still short of its share, so that the chains end within one flop of each
-# other and the shift time grows by the least. That flop and the one ahead of
-# it must sit on the new flop's clock branch: a shift path from the ungated
-# tree into a lane's gated branch missed hold at the fast corner.
+# Each new flop goes just ahead of an old flop of a core chain that is still
+# short of its share, so that the chains end within one flop of each other and
+# the shift time grows by the least. That flop and the one ahead of it must sit
+# on the new flop's clock branch: a shift path from the ungated tree into a
+# lane's gated branch missed hold at the fast corner. Neither may be a spare.
 set chain_length [dict create]
 set core_members [dict create]
 for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
@@ -532,8 +627,14 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   set members [trace_chain $chain]
   dict set chain_length $chain [llength $members]
   foreach predecessor [lrange $members 0 end-1] member [lrange $members 1 end] {
-    if {[branch $member] eq [branch $predecessor]} {
-      dict lappend core_members [branch $member] [list $member $chain [cell_center $member]]
+    if {[branch $member] eq [branch $predecessor] && ![spare $member] && ![spare $predecessor]} {
+      set source ""
+      foreach iterm [[[$member findITerm SI] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set source [cell_center [$iterm getInst]]
+        }
+      }
+      dict lappend core_members [branch $member] [list $member $chain [cell_center $member] $source]
     }
   }
 }
@@ -550,28 +651,17 @@ foreach {chain length} [lsort -stride 2 -index 1 -integer -decreasing $chain_len
   dict set chain_quota $chain [expr {max(0, $target - $length)}]
 }
 
-# Chains are handed out nearest first over all new flops, and a flop that
-# finds its chains full moves an earlier one on (an augmenting path). Within
-# its chain each new flop then takes the nearest free place.
-set reach_of [dict create]
-set places_of [dict create]
-foreach inst $new_flops {
-  set name [$inst getName]
-  set here [cell_center $inst]
-  foreach entry [dict get $core_members [dict get $flop_branch $name]] {
-    lassign $entry other chain position
-    dict lappend places_of $name,$chain [list [distance $here $position] $other]
-  }
-  foreach chain [dict keys $chain_quota] {
-    if {[dict exists $places_of $name,$chain]} {
-      dict set places_of $name,$chain [lsort -real -index 0 [dict get $places_of $name,$chain]]
-      dict set reach_of $name $chain [lindex [dict get $places_of $name,$chain] 0 0]
-    }
-  }
-}
-
-set chain_of [dict create]
-set members_of [dict create]
+# Two ways of handing out the places are kept, chosen by eco_chain_placement.
+# The greedy one hands out chains nearest first over all new flops, and a flop
+# that finds its chains full moves an earlier one on (an augmenting path).
+# Within its chain each new flop then takes the nearest free place. The flow
+# one solves a minimum-cost flow, in which each new flop takes one place, each
+# place at most one flop and each chain its share. A place there costs the
+# wire from the driver of its scan input to the new flop and on to the old
+# flop, since that driver's net is often a functional one, and each chain
+# offers a flop only its nearest places, as many as the flop's branch has new
+# flops. The two give different chains on the same base, so each grade keeps
+# the one it was released with.
 proc place_flop {name visited} {
   upvar #0 reach_of reach_of chain_of chain_of members_of members_of chain_quota chain_quota
   set chains [lsort -real -stride 2 -index 1 [dict get $reach_of $name]]
@@ -599,30 +689,142 @@ proc place_flop {name visited} {
   return 0
 }
 
-set order [lsort -real -index 0 [lmap name [dict keys $reach_of] {
-  list [tcl::mathfunc::min {*}[dict values [dict get $reach_of $name]]] $name
-}]]
-foreach entry $order {
-  if {![place_flop [lindex $entry 1] [dict create]]} {
-    error "eco: no core chain has room for [lindex $entry 1]"
+proc add_arc {from to capacity cost} {
+  global arc_head arc_capacity arc_cost arc_count arcs_from
+  foreach {tail head forward weight} [list $from $to $capacity $cost $to $from 0 [expr {-$cost}]] {
+    set arc_head($arc_count) $head
+    set arc_capacity($arc_count) $forward
+    set arc_cost($arc_count) $weight
+    lappend arcs_from($tail) $arc_count
+    incr arc_count
   }
 }
 
 set successor_of [dict create]
-set taken [dict create]
-foreach entry $order {
-  set name [lindex $entry 1]
-  foreach place [dict get $places_of $name,[dict get $chain_of $name]] {
-    set other [[lindex $place 1] getName]
-    if {![dict exists $taken $other]} {
-      dict set successor_of $name $other
-      dict set taken $other 1
-      break
+if {$eco_chain_placement eq "greedy"} {
+  set reach_of [dict create]
+  set places_of [dict create]
+  foreach inst $new_flops {
+    set name [$inst getName]
+    set here [cell_center $inst]
+    foreach entry [dict get $core_members [dict get $flop_branch $name]] {
+      lassign $entry other chain position
+      dict lappend places_of $name,$chain [list [distance $here $position] $other]
+    }
+    foreach chain [dict keys $chain_quota] {
+      if {[dict exists $places_of $name,$chain]} {
+        dict set places_of $name,$chain [lsort -real -index 0 [dict get $places_of $name,$chain]]
+        dict set reach_of $name $chain [lindex [dict get $places_of $name,$chain] 0 0]
+      }
     }
   }
+
+  set chain_of [dict create]
+  set members_of [dict create]
+  set order [lsort -real -index 0 [lmap name [dict keys $reach_of] {
+    list [tcl::mathfunc::min {*}[dict values [dict get $reach_of $name]]] $name
+  }]]
+  foreach entry $order {
+    if {![place_flop [lindex $entry 1] [dict create]]} {
+      error "eco: no core chain has room for [lindex $entry 1]"
+    }
+  }
+
+  set taken [dict create]
+  foreach entry $order {
+    set name [lindex $entry 1]
+    foreach place [dict get $places_of $name,[dict get $chain_of $name]] {
+      set other [[lindex $place 1] getName]
+      if {![dict exists $taken $other]} {
+        dict set successor_of $name $other
+        dict set taken $other 1
+        break
+      }
+    }
+  }
+} elseif {$eco_chain_placement eq "flow"} {
+  set arc_count 0
+  set place_arcs {}
+  set place_chain [dict create]
+  set offered [expr {[tcl::mathfunc::max {*}[lmap branch_name [dict values $flop_branch] {
+    llength [lsearch -all -exact [dict values $flop_branch] $branch_name]
+  }]]}]
+  dict for {chain quota} $chain_quota {
+    add_arc chain:$chain sink $quota 0
+  }
+  foreach inst $new_flops {
+    set name [$inst getName]
+    set here [cell_center $inst]
+    add_arc source flop:$name 1 0
+    set places [dict create]
+    foreach entry [dict get $core_members [dict get $flop_branch $name]] {
+      lassign $entry other chain position source
+      dict lappend places $chain [list [expr {int([distance $here $position] + [distance $here $source])}] $other]
+    }
+    dict for {chain entries} $places {
+      if {![dict exists $chain_quota $chain]} {
+        continue
+      }
+      foreach entry [lrange [lsort -integer -index 0 $entries] 0 [expr {$offered - 1}]] {
+        lassign $entry cost other
+        set place [$other getName]
+        if {![dict exists $place_chain $place]} {
+          dict set place_chain $place $chain
+          add_arc place:$place chain:$chain 1 0
+        }
+        lappend place_arcs $arc_count $name $place
+        add_arc flop:$name place:$place 1 $cost
+      }
+    }
+  }
+
+  foreach inst $new_flops {
+    array unset distance_to
+    array unset via
+    array unset queued
+    set distance_to(source) 0
+    set queue {source}
+    set queued(source) 1
+    for {set next 0} {$next < [llength $queue]} {incr next} {
+      set node [lindex $queue $next]
+      unset queued($node)
+      foreach arc $arcs_from($node) {
+        if {$arc_capacity($arc) <= 0} {
+          continue
+        }
+        set head $arc_head($arc)
+        set reach [expr {$distance_to($node) + $arc_cost($arc)}]
+        if {![info exists distance_to($head)] || $reach < $distance_to($head)} {
+          set distance_to($head) $reach
+          set via($head) $arc
+          if {![info exists queued($head)]} {
+            lappend queue $head
+            set queued($head) 1
+          }
+        }
+      }
+    }
+    if {![info exists distance_to(sink)]} {
+      error "eco: the core chains have no room for [llength $new_flops] new flops"
+    }
+    for {set node sink} {$node ne "source"} {set node $arc_head([expr {$arc ^ 1}])} {
+      set arc $via($node)
+      incr arc_capacity($arc) -1
+      incr arc_capacity([expr {$arc ^ 1}])
+    }
+  }
+
+  foreach {arc name place} $place_arcs {
+    if {$arc_capacity($arc) == 0} {
+      dict set successor_of $name $place
+    }
+  }
+} else {
+  error "eco: unknown chain placement $eco_chain_placement"
 }
 
 set hooked 0
+set scan_wire 0
 foreach inst $new_flops {
   set name [$inst getName]
   if {![dict exists $successor_of $name]} {
@@ -644,16 +846,90 @@ foreach inst $new_flops {
   [$inst findITerm SE] connect $net
   touch $net
 
-  set scan_pin [[$block findInst [dict get $successor_of $name]] findITerm SI]
+  set anchor [$block findInst [dict get $successor_of $name]]
+  set scan_pin [$anchor findITerm SI]
+  foreach iterm [[$scan_pin getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set detour [expr {int([distance $here [cell_center $anchor]] + [distance $here [cell_center [$iterm getInst]]])}]
+      set scan_wire [expr {max($scan_wire, $detour)}]
+    }
+  }
   [$inst findITerm SI] connect [$scan_pin getNet]
   touch [$scan_pin getNet]
   reconnect $scan_pin [[$inst findITerm QN] getNet]
   incr hooked
 }
-puts "eco: $hooked new flops joined to scan chains"
+puts [format "eco: $hooked new flops joined to scan chains, longest scan detour %.1f um" [expr {double($scan_wire) / $dbu}]]
 
 global_connect
 check_supply_pins
+
+# ROUTING
+foreach net [dict values $touched_nets] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [dict size $touched_nets] nets to route again"
+global_route -end_incremental -congestion_report_file $reports_dir/7_congestion_eco.rpt
+estimate_parasitics -global_routing
+
+# HOLD PADDING
+# The clock reaches the leaves of one lane up to 30 ps apart at FF, so a shift
+# path between a new flop and an old flop on another leaf can fall short of the
+# hold margin that the base's repair keeps at global route. The data and scan
+# inputs of the new flops, and the scan input that each new flop drives, take a
+# delay buffer while their hold slack is short of that margin. Only the buffers
+# are legalized, and they are routed in another incremental pass.
+set hold_inputs {}
+foreach inst $new_flops {
+  lappend hold_inputs [$inst getName] D [$inst getName] SI [dict get $successor_of [$inst getName]] SI
+}
+set hold_buffers 0
+for {set round 0} {$round < $eco_hold_rounds} {incr round} {
+  set short {}
+  foreach {name pin} $hold_inputs {
+    if {[get_property [get_pins $name/$pin] slack_min] < $repair_hold_margin} {
+      lappend short $name $pin
+    }
+  }
+  if {[llength $short] == 0} {
+    break
+  }
+
+  global_route -start_incremental
+  set pads {}
+  foreach {name pin} $short {
+    set unit [lindex [split $name .] 0]
+    set iterm [[$block findInst $name] findITerm $pin]
+    set net [odb::dbNet_create $block eco_hold_${hold_buffers}_out]
+    set pad [add_cell $hold_buffer_cell eco_hold_$hold_buffers [dict create A [$iterm getNet] Y $net]]
+    reconnect $iterm $net
+    lassign [cell_center [$iterm getInst]] x y
+    $pad setLocation [expr {int($x)}] [expr {int($y)}]
+    $pad setPlacementStatus PLACED
+    lappend pads $pad
+    incr hold_buffers
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {$inst ni $pads && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  global_connect
+  check_supply_pins
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+}
+puts "eco: $hold_buffers hold buffers on flop inputs"
 
 # SCAN CHAIN REPORT
 set report [open $reports_dir/scan_chains.rpt w]
@@ -693,21 +969,18 @@ foreach name $removed_ties {
 }
 close $report
 
-# ROUTING
-foreach net [dict values $touched_nets] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "eco: [dict size $touched_nets] nets to route again"
-global_route -end_incremental -congestion_report_file $reports_dir/7_congestion_eco.rpt
-
-estimate_parasitics -global_routing
+# TIMING AT GLOBAL ROUTE
 foreach scene [list $slow_scene $fast_scene] {
   puts [format "eco at global route, %s: setup WNS %.1f TNS %.1f, hold WNS %.1f" $scene \
     [worst_slack -max -scene $scene] [total_negative_slack -max -scene $scene] [worst_slack -min -scene $scene]]
 }
+set report_file $reports_dir/7_grt_timing.rpt
+report_checks -path_delay max -group_path_count 20 -format end -digits 1 > $report_file
+report_checks -path_delay min -group_path_count 20 -format end -digits 1 >> $report_file
+report_checks -path_delay max -through [get_nets eco_*] -group_path_count 20 -format end -digits 1 >> $report_file
+report_checks -path_delay min -through [get_nets eco_*] -group_path_count 20 -format end -digits 1 >> $report_file
+report_checks -path_delay max -through [get_nets eco_*] -fields {slew cap fanout} -digits 1 >> $report_file
+report_checks -path_delay min -through [get_nets eco_*] -fields {slew cap fanout} -digits 1 >> $report_file
 save_stage 7_grt
 
 set drc_report $reports_dir/8_route_drc.rpt
@@ -725,5 +998,23 @@ if {$drc_markers > 0 || $antenna_violations > 0} {
   write_db $results_dir/8_route_failed.odb
   error "routing: the ECO route has $drc_markers router markers and $antenna_violations antenna violations"
 }
+
+# SPARES UNCHANGED
+set changed {}
+foreach inst [$block getInsts] {
+  if {[spare $inst] && ![dict exists $spare_start [$inst getName]]} {
+    lappend changed [$inst getName]
+  }
+}
+dict for {name state} $spare_start {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || [spare_state $inst] ne $state} {
+    lappend changed $name
+  }
+}
+if {[llength $changed] > 0} {
+  error "eco: [llength $changed] spare cells changed, among them [lrange $changed 0 4]"
+}
+puts "eco: [dict size $spare_start] spare cells unchanged"
 
 save_stage 8_route

@@ -123,3 +123,21 @@ set route_end_iteration 64
 # flavor beside it.
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 set extraction_rules $platform_dir/rcx_patterns.rules
+
+# SPARE CELLS
+set spare_prefix spare_
+
+# TIE-BREAK ECO
+# The control flop drives its enable to every lane, so it is the strongest of
+# the family to keep the slew of that long net inside the limit. The line
+# flops are given per slot of the delay line from slot 0, and the last entry
+# serves the slots above. Slot 0 feeds all 16 roots, so its flops are the
+# strongest size.
+set eco_control_flop SDFHx4
+set eco_line_flops {SDFHx4 SDFHx1}
+set eco_column_buffer {}
+set eco_column_inverter {}
+set eco_decode_cell NOR2x2
+set eco_decode_per_tree 0
+set eco_chain_placement greedy
+set eco_hold_rounds 0

@@ -19,10 +19,10 @@ Release 1.1 is the design at commit 744bdac; later commits add only run records 
 | `occ` | 1.0 GHz | the released base, which resolves equal costs to the lowest label as the reference model does |
 | `occ_eco` | 1.0 GHz | the tie-break ECO on the routed `occ`, which keeps the block's previous-pass label on a tie while CONTROL.TIE_PREVIOUS is set |
 | `occ_1200` | 1.2 GHz | the same RTL laid out for a 0.833 ns core clock, drop-in on the released outline and pins |
-| `occ_eco_1200` | 1.2 GHz | the same tie-break ECO, applied by its own script to the routed `occ_1200` |
+| `occ_eco_1200` | 1.2 GHz | the same tie-break ECO, applied with the grade's settings to the routed `occ_1200` |
 
-The 1.0 GHz levels are those of release 1.0, rebuilt unchanged: their RTL, flow settings and ECO script are as released, and their figures equal the released ones.
-The 1.2 GHz grade needed no RTL change; its settings are in `flow/settings_1200.tcl`, its constraints in `constraints/occ_1200_*.sdc`, and its ECO is `eco/eco_1200.tcl` ([runs/speed_grade.rst](runs/speed_grade.rst)).
+The 1.0 GHz levels are those of release 1.0, rebuilt unchanged: their RTL and flow settings are as released, the shared ECO script rebuilds the released `occ_eco` database exactly, and their figures equal the released ones.
+The 1.2 GHz grade needed no RTL change; its settings are in `flow/settings_1200.tcl`, its constraints in `constraints/occ_1200_*.sdc`, and its ECO choices in the TIE-BREAK ECO section of that file ([runs/speed_grade.rst](runs/speed_grade.rst)).
 
 All four levels are signed off.
 A clean checkout of 744bdac, rebuilt from synthesis to GDS by `make signoff RECORD=1`, gave **SIGNOFF PASS** for all four, and the project's own checks passed on all four layouts ([runs/release_1_1.rst](runs/release_1_1.rst)).
