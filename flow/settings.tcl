@@ -153,9 +153,6 @@ set route_end_iteration 64
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 set extraction_rules $platform_dir/rcx_patterns.rules
 
-# SPARE CELLS
-set spare_prefix spare_
-
 # TIE-BREAK ECO
 # The control flop drives its enable to every lane, so it is the strongest of
 # the family to keep the slew of that long net inside the limit. The line
