@@ -146,6 +146,15 @@ $(REPORTS)/final.png: $(RESULTS)/final.def flow/picture.tcl flow/settings.tcl
 
 picture-final: $(REPORTS)/final.png
 
+# SPARE REPORT
+# Clusters, their cells and distances, and each spare flop's clock branch and chain.
+$(REPORTS)/spares.rpt: $(RESULTS)/9_final.odb flow/spare_report.tcl
+	$(FLOW_ENV) $(PNR) flow/spare_report.tcl > $(LOGS)/spare_report.log 2>&1 \
+		|| { tail -n 30 $(LOGS)/spare_report.log; exit 1; }
+	@head -n 1 $@
+
+spare-report: $(REPORTS)/spares.rpt
+
 # CHECKS
 check-floorplan: $(RESULTS)/2_2_scan_swap.def $(RESULTS)/5_place.def
 	python3 scripts/check_floorplan.py --settings flow/settings.tcl \
@@ -167,7 +176,7 @@ SIGNOFF_LOCK := build/signoff/turn.lock
 SIGNOFF_RUN := mkdir -p build/signoff && flock $(SIGNOFF_LOCK) signoff run
 
 signoff-level:
-	$(MAKE) --no-print-directory final views picture-final $(SYNTH_NETLIST)
+	$(MAKE) --no-print-directory final views picture-final spare-report $(SYNTH_NETLIST)
 	status=0; \
 	$(SIGNOFF_RUN) signoff/$(LEVEL).toml $(SIGNOFF_FLAGS) --out build/signoff/$(LEVEL) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
@@ -200,7 +209,7 @@ test:
 .PHONY: all FORCE floorplan pdn place-ci place picture check-floorplan signoff-function \
 	signoff-early test
 
-.PHONY: cts route final views picture-final signoff signoff-level drc-seeds
+.PHONY: cts route final views picture-final spare-report signoff signoff-level drc-seeds
 include eco/eco.mk
 include eco/metal.mk
 include flow/handoff.mk

@@ -76,7 +76,7 @@ set place_setup_margin 0
 # SPARE CELLS
 # Clusters for metal-only changes are placed after global placement. Control
 # units get a site within 20 um of every register, lanes within 30 um and every
-# cell within 40 um. The register block and the ingest take the larger mix,
+# cell within 35 um, so that repair and tree buffers stay within 40 um. The register block and the ingest take the larger mix,
 # sized from the trial of the TILE_DROPPED change so that their clusters hold
 # that change twice over.
 set spare_prefix spare_
@@ -94,7 +94,7 @@ set spare_large_units {regs ingest}
 set spare_lane_pattern lanes*
 set spare_control_radius 20
 set spare_lane_radius 30
-set spare_core_radius 40
+set spare_core_radius 35
 set spare_register_clock_unit regs
 set spare_register_clock_flops 2
 # A metal-only change routes its new wiring on these layers.
