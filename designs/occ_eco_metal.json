@@ -64,7 +64,7 @@
       "+test=width",
       "+test=short_rows",
       "+test=backpressure +seed=2",
-      "+test=framing +seed=3",
+      "+test=framing,dropped +seed=3",
       "+test=config +seed=4",
       "+test=reset_traffic +seed=5 +reg_period_ns=10.003",
       "+test=reset_min +seed=6 +reg_period_ns=9.997 +reg_phase_ns=6.1",
