@@ -144,7 +144,18 @@ $(REPORTS)/final.png: $(RESULTS)/final.def flow/picture.tcl flow/settings.tcl
 		|| { tail -n 30 $(LOGS)/picture_final.log; exit 1; }
 	@test -s $@
 
-picture-final: $(REPORTS)/final.png
+# The finished layout with its spare cells marked in blue.
+$(REPORTS)/final_spares.png: $(RESULTS)/final.def flow/picture.tcl flow/settings.tcl
+	@mkdir -p $(REPORTS)
+	QT_QPA_PLATFORM=offscreen $(FLOW_ENV) PICTURE_DEF=$< PICTURE_PNG=$(REPORTS)/final_plain.png \
+		PICTURE_MARKS=$(REPORTS)/final_spares.marks PICTURE_MARK='$(SPARE_MARK)' \
+		$(OPENROAD) -no_splash -exit flow/picture.tcl > $(LOGS)/picture_spares.log 2>&1 \
+		|| { tail -n 30 $(LOGS)/picture_spares.log; exit 1; }
+	@test -s $(REPORTS)/final_spares.marks
+	convert $(REPORTS)/final_plain.png -fill 'rgba(0,80,255,0.35)' -stroke blue -strokewidth 2 \
+		-draw "$$(cat $(REPORTS)/final_spares.marks)" $@
+
+picture-final: $(REPORTS)/final.png $(REPORTS)/final_spares.png
 
 # SPARE REPORT
 # Clusters, their cells and distances, and each spare flop's clock branch and chain.
@@ -183,6 +194,10 @@ signoff-level:
 	$(MAKE) --no-print-directory eco eco-synth eco-picture || exit 1; \
 	$(SIGNOFF_RUN) signoff/$(ECO_LEVEL).toml $(SIGNOFF_FLAGS) --out build/signoff/$(ECO_LEVEL) || status=1; \
 	$(MAKE) --no-print-directory eco-own-checks || status=1; \
+	$(foreach level,$(METAL_LEVELS),\
+		$(MAKE) --no-print-directory $(level) $(level)-picture $($(level)_RESULTS)/synth/occ.v || exit 1; \
+		$(SIGNOFF_RUN) signoff/$(level).toml $(SIGNOFF_FLAGS) --out build/signoff/$(level) || status=1; \
+		$(MAKE) --no-print-directory $(level)-own-checks || status=1;) \
 	exit $$status
 
 # The 1.2 GHz grade's sign-off compares its pins and outline with the released
@@ -233,17 +248,22 @@ excerpts:
 # up the die's share that all runs of a revision covered.
 DRC_SEEDS ?= 11 12 13 14
 DRC_JOBS ?= 7
-DRC_RUNS := $(foreach config,$(LEVEL) $(ECO_LEVEL),$(foreach seed,$(DRC_SEEDS),build/signoff/drc_$(config)_s$(seed)/report.json))
+DRC_LEVELS := $(LEVEL) $(ECO_LEVEL) $(METAL_LEVELS)
+DRC_RUNS := $(foreach config,$(DRC_LEVELS),$(foreach seed,$(DRC_SEEDS),build/signoff/drc_$(config)_s$(seed)/report.json))
 
-build/signoff/drc_$(LEVEL)_s%/report.json: $(RESULTS)/final.gds
-	signoff run signoff/$(LEVEL).toml -j $(DRC_JOBS) --only drc --seed $* --out $(@D)
+# Arguments: level, its GDS.
+define drc_seed_runs
+build/signoff/drc_$(1)_s%/report.json: $(2)
+	signoff run signoff/$(1).toml -j $$(DRC_JOBS) --only drc --seed $$* --out $$(@D)
+endef
 
-build/signoff/drc_$(ECO_LEVEL)_s%/report.json: $(ECO_RESULTS)/final.gds
-	signoff run signoff/$(ECO_LEVEL).toml -j $(DRC_JOBS) --only drc --seed $* --out $(@D)
+$(eval $(call drc_seed_runs,$(LEVEL),$(RESULTS)/final.gds))
+$(eval $(call drc_seed_runs,$(ECO_LEVEL),$(ECO_RESULTS)/final.gds))
+$(foreach level,$(METAL_LEVELS),$(eval $(call drc_seed_runs,$(level),$($(level)_RESULTS)/final.gds)))
 
 drc-seeds: $(DRC_RUNS)
 	status=0; \
-	for config in $(LEVEL) $(ECO_LEVEL); do \
+	for config in $(DRC_LEVELS); do \
 		$(PYTHON_EXE) scripts/drc_windows.py build/signoff/$$config \
 			$(foreach seed,$(DRC_SEEDS),build/signoff/drc_$${config}_s$(seed)) || status=1; \
 	done; \

@@ -36,7 +36,7 @@ endif
 
 # CHANGE ON THE ROUTED START
 $(2)/8_metal.sums: $(3)/9_final.odb $$(SDC_FILES) $$(METAL_SCRIPTS) $$(FLOW_COMMON)
-$(2)/8_metal_patched.def $(2)/metal_nets.txt $(2)/8_route.odb &: $(2)/8_metal.sums
+$(2)/8_metal_patched.def $(2)/metal_nets.txt $(2)/metal_cells.txt $(2)/metal_wires.txt $(2)/8_route.odb &: $(2)/8_metal.sums
 	@mkdir -p $(2)/logs $(2)/reports
 	$$(call METAL_ROUTE_ENV,$(2)) METAL_MODE=change METAL_START=$(3)/9_final.odb $$(PNR) eco/metal.tcl \
 		> $(2)/logs/8_metal.log 2>&1 || { tail -n 30 $(2)/logs/8_metal.log; exit 1; }
@@ -97,3 +97,46 @@ endif
 metal: $(METAL_LEVELS)
 
 .PHONY: metal
+
+# PICTURES
+# The metal revision with the spares that it uses in red and its rewired nets
+# in yellow.
+define metal_picture
+$(2)/reports/final.png: $(2)/final.def $(2)/metal_wires.txt flow/picture.tcl flow/settings.tcl
+	QT_QPA_PLATFORM=offscreen $$(call METAL_ROUTE_ENV,$(2)) PICTURE_DEF=$(2)/final.def \
+		PICTURE_PNG=$(2)/reports/final_plain.png PICTURE_MARKS=$(2)/reports/final.marks \
+		PICTURE_MARK_FILE=$(2)/metal_cells.txt PICTURE_WIRES=$(2)/metal_wires.txt \
+		PICTURE_WIRE_MARKS=$(2)/reports/final_nets.marks \
+		$$(OPENROAD) -no_splash -exit flow/picture.tcl > $(2)/logs/picture_final.log 2>&1 \
+		|| { tail -n 30 $(2)/logs/picture_final.log; exit 1; }
+	@test -s $(2)/reports/final.marks
+	@test -s $(2)/reports/final_nets.marks
+	convert $(2)/reports/final_plain.png -fill none -stroke yellow -strokewidth 2 \
+		-draw "$$$$(cat $(2)/reports/final_nets.marks)" \
+		-fill 'rgba(255,0,0,0.35)' -stroke red -strokewidth 3 -draw "$$$$(cat $(2)/reports/final.marks)" $$@
+
+$(1)-picture: $(2)/reports/final.png
+
+.PHONY: $(1)-picture
+endef
+
+ifeq ($(LEVEL),occ)
+$(eval $(call metal_picture,occ_metal,build/metal))
+$(eval $(call metal_picture,occ_eco_metal,build/eco_metal))
+endif
+
+# OWN CHECKS
+define metal_checks
+$(1)-own-checks:
+	python3 scripts/own_checks/run_all.py --out $(2)/own_checks --jobs $$(OWN_CHECKS_JOBS) \
+		--settings flow/settings.tcl --sdc $$(SDC_FILE) --netlist $(2)/final.v \
+		--spef $(2)/final.spef --layout $(2)/final.def --floorplan $$(RESULTS)/2_2_scan_swap.def \
+		--chains $(2)/reports/scan_chains.rpt --sta "$$(STA)" $$(addprefix --model ,$$(SIMULATION_MODELS))
+
+.PHONY: $(1)-own-checks
+endef
+
+ifeq ($(LEVEL),occ)
+$(eval $(call metal_checks,occ_metal,build/metal))
+$(eval $(call metal_checks,occ_eco_metal,build/eco_metal))
+endif

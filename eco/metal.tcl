@@ -229,16 +229,34 @@ proc spare_gate {kind label pins {loads {}}} {
 
 # RESET AND ACCESS TERMS
 # The synchronized resets exist only inside gates, so each is rebuilt from its
-# second stage, the raw port and the scan bypass.
-set scan_mode [port_signal scan_mode]
-set core_port_low [spare_gate NAND2x1 core_reset_port [dict create A $scan_mode B [port_signal rst_core_n]]]
-set core_reset_or [spare_gate OR2x2 core_reset_stage [dict create A $scan_mode B [register_output core_reset_sync.second_stage]]]
-set core_reset [spare_gate AND2x2 core_reset [dict create A $core_reset_or B $core_port_low]]
-set reg_reset_or [spare_gate OR2x2 reg_reset_stage [dict create A $scan_mode B [register_output reg_reset_core_sync.second_stage]]]
-set reg_port_low [spare_gate NAND2x1 reg_reset_port [dict create A $scan_mode B [port_signal rst_reg_n]]]
-set reg_reset_n [spare_gate NAND2x1 reg_reset_core [dict create A $reg_reset_or B $reg_port_low]]
-set acknowledged [spare_gate NAND2x1 acknowledged [dict create A [register_output regs.acknowledge_core] B $reg_reset_n]]
-set access [spare_gate NOR3x1 access [dict create A [register_output regs.request_sync.second_stage] B $core_reset C $acknowledged]]
+# second stage, the raw port and the scan bypass. The tie-break revision has
+# these terms as nets of its own ECO, so they are taken from there, which also
+# keeps the change off the long reset and scan mode nets.
+proc existing_term {label} {
+  set net [$::block findNet eco_${label}_out]
+  if {$net ne "NULL"} {
+    lappend ::reused $label
+  }
+  return $net
+}
+
+set reused {}
+set core_reset [existing_term core_reset_inverse]
+if {$core_reset eq "NULL"} {
+  set scan_mode [port_signal scan_mode]
+  set core_port_low [spare_gate NAND2x1 core_reset_port [dict create A $scan_mode B [port_signal rst_core_n]]]
+  set core_reset_or [spare_gate OR2x2 core_reset_stage [dict create A $scan_mode B [register_output core_reset_sync.second_stage]]]
+  set core_reset [spare_gate AND2x2 core_reset [dict create A $core_reset_or B $core_port_low]]
+}
+set access [existing_term access]
+if {$access eq "NULL"} {
+  set scan_mode [port_signal scan_mode]
+  set reg_reset_or [spare_gate OR2x2 reg_reset_stage [dict create A $scan_mode B [register_output reg_reset_core_sync.second_stage]]]
+  set reg_port_low [spare_gate NAND2x1 reg_reset_port [dict create A $scan_mode B [port_signal rst_reg_n]]]
+  set reg_reset_n [spare_gate NAND2x1 reg_reset_core [dict create A $reg_reset_or B $reg_port_low]]
+  set acknowledged [spare_gate NAND2x1 acknowledged [dict create A [register_output regs.acknowledge_core] B $reg_reset_n]]
+  set access [spare_gate NOR3x1 access [dict create A [register_output regs.request_sync.second_stage] B $core_reset C $acknowledged]]
+}
 
 # STATUS WORD
 # The register outputs are inverted, so word 2 is 0, 1 inverted, and 2 to 5.
@@ -290,14 +308,22 @@ set status_value [spare_gate NOR3x1 status_value [dict create A $status_access_i
 set hold_pin [[register [indexed regs.read_hold 2]] findITerm D]
 connect $hold_pin [spare_gate OR2x2 read_hold_2 [dict create A [$hold_pin getNet] B $status_value] [list $hold_pin]]
 
-set info_ones [spare_gate NOR3x1 info_ones [dict create A [lindex $word 0] B [lindex $word 1] C [lindex $word 3]]]
-set info_zeros [spare_gate AND3x1 info_zeros [dict create A [lindex $word 2] B [lindex $word 4] C [lindex $word 5]]]
-set info_access [spare_gate AND3x1 info_access [dict create A $info_ones B $info_zeros C $access]]
-set info_read [spare_gate AND2x2 info_read [dict create A $info_access B $write_inverse]]
+set info_read [existing_term info_read]
+if {$info_read eq "NULL"} {
+  set info_ones [spare_gate NOR3x1 info_ones [dict create A [lindex $word 0] B [lindex $word 1] C [lindex $word 3]]]
+  set info_zeros [spare_gate AND3x1 info_zeros [dict create A [lindex $word 2] B [lindex $word 4] C [lindex $word 5]]]
+  set info_access [spare_gate AND3x1 info_access [dict create A $info_ones B $info_zeros C $access]]
+  set info_read [spare_gate AND2x2 info_read [dict create A $info_access B $write_inverse]]
+}
 set hold_pin [[register [indexed regs.read_hold 9]] findITerm D]
 connect $hold_pin [spare_gate OR2x2 read_hold_9 [dict create A [$hold_pin getNet] B $info_read] [list $hold_pin]]
 
 # REPORT
+set file [open $results_dir/metal_cells.txt w]
+foreach entry $used {
+  puts $file [[lindex $entry 1] getName]
+}
+close $file
 set report [open $reports_dir/metal_spares.rpt w]
 puts $report [format "%-22s %-28s %-12s %9s %9s %9s" term spare cell x_um y_um distance_um]
 set kinds [dict create]
@@ -315,7 +341,7 @@ dict for {kind count} [lsort -stride 2 $kinds] {
 }
 puts $report [format "%-12s used %3d, free after %3d" SDFHx1 1 [expr {[llength $free_flops] - 1}]]
 close $report
-puts "metal: [llength $used] spares used, [dict size $touched] nets touched"
+puts "metal: [llength $used] spares used, [dict size $touched] nets touched, terms reused: [join $reused {, }]"
 
 if {$trial} {
   exit

@@ -21,31 +21,38 @@ close $file
 
 set shape [odb::dbShape]
 set shapes [odb::dbWireShapeItr]
+
+proc hold_wire {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return 0
+  }
+  set special [odb::dbSWire_create $net ROUTED]
+  $::shapes begin $wire
+  while {[$::shapes next $::shape]} {
+    if {[$::shape isVia]} {
+      set via [$::shape getTechVia]
+      if {$via eq "NULL"} {
+        set via [$::shape getVia]
+      }
+      set box [$via getBBox]
+      odb::dbSBox_create $special $via [expr {[$::shape xMin] - [$box xMin]}] \
+        [expr {[$::shape yMin] - [$box yMin]}] NONE
+    } else {
+      odb::dbSBox_create $special [$::shape getTechLayer] [$::shape xMin] [$::shape yMin] \
+        [$::shape xMax] [$::shape yMax] NONE
+    }
+  }
+  odb::dbWire_destroy $wire
+  return 1
+}
+
 set held 0
 foreach net [$block getNets] {
   if {[$net isSpecial] || [dict exists $changed [$net getName]]} {
     continue
   }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    set special [odb::dbSWire_create $net ROUTED]
-    $shapes begin $wire
-    while {[$shapes next $shape]} {
-      if {[$shape isVia]} {
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} {
-          set via [$shape getVia]
-        }
-        set box [$via getBBox]
-        odb::dbSBox_create $special $via [expr {[$shape xMin] - [$box xMin]}] \
-          [expr {[$shape yMin] - [$box yMin]}] NONE
-      } else {
-        odb::dbSBox_create $special [$shape getTechLayer] [$shape xMin] [$shape yMin] \
-          [$shape xMax] [$shape yMax] NONE
-      }
-    }
-    odb::dbWire_destroy $wire
-  }
+  hold_wire $net
   $net setSpecial
   incr held
 }

@@ -35,3 +35,7 @@ $(REPORTS)/cones_%.txt: $(RESULTS)/%.odb flow/cone_report.tcl
 	$(FLOW_ENV) SDC_FILE=$(CONE_SDC) CONE_STAGE=$* CONE_REPORT=$@ $(PNR) flow/cone_report.tcl > $(LOGS)/cones_$*.log 2>&1 \
 		|| { tail -n 30 $(LOGS)/cones_$*.log; exit 1; }
 	@cat $@
+
+# SPARE CELLS
+# The pattern of the spare cells' names, as flow/settings.tcl gives their prefix.
+SPARE_MARK := spare_*

@@ -22,13 +22,27 @@ save_image -area $die_box -resolution $resolution -display_option {Layers/M5 fal
 # MARKED CELLS
 # The picture is drawn without a GUI session, where nothing can be selected, so
 # the marks go into a list of circles in picture pixels for the image tool.
+proc pixel {x y} {
+  return [list [expr {($x / double($::dbu) - [lindex $::die_box 0]) / $::resolution}] \
+    [expr {([lindex $::die_box 3] - $y / double($::dbu)) / $::resolution}]]
+}
+
 if {[info exists ::env(PICTURE_MARKS)]} {
+  set patterns {}
+  if {[info exists ::env(PICTURE_MARK)]} {
+    set patterns $::env(PICTURE_MARK)
+  }
+  if {[info exists ::env(PICTURE_MARK_FILE)]} {
+    set file [open $::env(PICTURE_MARK_FILE)]
+    set patterns [concat $patterns [split [string trim [read $file]]]]
+    close $file
+  }
   set radius [expr {2.0 / $resolution}]
   set marks [open $::env(PICTURE_MARKS) w]
   set count 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    foreach pattern $::env(PICTURE_MARK) {
+    foreach pattern $patterns {
       if {[string match $pattern $name]} {
         set box [$inst getBBox]
         set x [expr {(([$box xMin] + [$box xMax]) / 2.0 / $dbu - [lindex $die_box 0]) / $resolution}]
@@ -41,5 +55,25 @@ if {[info exists ::env(PICTURE_MARKS)]} {
   }
   close $marks
   puts "picture: $count cells marked"
+}
+
+# MARKED WIRES
+# Each listed wire box, in database units, becomes a rectangle of at least one
+# pixel.
+if {[info exists ::env(PICTURE_WIRE_MARKS)]} {
+  set marks [open $::env(PICTURE_WIRE_MARKS) w]
+  set file [open $::env(PICTURE_WIRES)]
+  set count 0
+  foreach line [split [string trim [read $file]] \n] {
+    lassign $line x_min y_min x_max y_max
+    lassign [pixel $x_min $y_max] left top
+    lassign [pixel $x_max $y_min] right bottom
+    puts $marks [format "rectangle %.0f,%.0f %.0f,%.0f" $left $top [expr {max($right, $left + 1)}] \
+      [expr {max($bottom, $top + 1)}]]
+    incr count
+  }
+  close $file
+  close $marks
+  puts "picture: $count wires marked"
 }
 exit

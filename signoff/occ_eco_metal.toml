@@ -19,5 +19,5 @@ sdc = ["constraints/occ_shift.sdc"]
 [frozen]
 start = "build/eco/final.def"
 keep = ["base_layers", "clock_tree", "pins", "pin_order", "outline"]
-layers = ["M5", "M6", "M7", "M8", "M9", "V4", "V5", "V6", "V7", "V8"]
-reason = "TILE_DROPPED is made of spare cells already in the layout, whose tie connections give way to the change's nets, routed on M2 to M4 with every other net held"
+layers = ["M7", "M8", "M9", "V6", "V7", "V8"]
+reason = "TILE_DROPPED is made of spare cells already in the layout, whose tie connections give way to the change's nets, routed on M2 to M4 with every other net held, where a new branch may join a changed net's own wire on M5 or M6 by a via stack"
