@@ -236,6 +236,9 @@ excerpts-level:
 		--name $(LEVEL) --commit $$(git rev-parse --short HEAD) --out runs/signoff
 	python3 scripts/signoff_excerpts.py --run build/signoff/$(ECO_LEVEL) --own-checks $(ECO_OWN_CHECKS_DIR) \
 		--name $(ECO_LEVEL) --commit $$(git rev-parse --short HEAD) --out runs/signoff
+	$(foreach level,$(METAL_LEVELS),python3 scripts/signoff_excerpts.py --run build/signoff/$(level) \
+		--own-checks $($(level)_RESULTS)/own_checks --name $(level) --commit $$(git rev-parse --short HEAD) \
+		--out runs/signoff;)
 
 excerpts:
 	for level in $(LEVELS); do $(MAKE) --no-print-directory excerpts-level LEVEL=$$level || exit 1; done

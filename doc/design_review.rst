@@ -126,3 +126,43 @@ The plan's 1.2 GHz grade was reviewed the same way, by a reviewer who had no par
      - The 1.0 ns bound on asynchronous inputs and crossings is 1.2 cycles at 0.833 ns. The minimum reset length of 4 core cycles assumes that the fall reaches the first synchronizer stage within one cycle, so a reset of minimum length could end before the flops have taken it.
      - Crossings and asynchronous inputs are bounded at 0.8 ns in the 1.2 GHz grade.
      - ``constraints/occ_1200_func.sdc`` and ``constraints/occ_1200_shift.sdc`` (0.8 ns bound) with sign-off's sdc and slack checks, ``+test=reset_min`` at ``+period_ns=0.833`` in ``designs/occ_1200.json``
+
+Spare cells and the metal-only change
+-------------------------------------
+
+The review of the spare-cell plan and the TILE_DROPPED change found the rows below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - M1
+     - High
+     - The released top bench rejects INFO[11:8] above 1 and masks STATUS to bit 0, so every bench and gate-level run of a TILE_DROPPED revision would fail and nothing would check the new bit.
+     - INFO[11:8] holds feature bits (0 to 3). ``eco/tile_dropped_tests.patch``, beside the RTL patch, accepts them and checks STATUS[2] in every test, with a ``dropped`` test for each cause, a drop against a clearing write, and each reset alone and together.
+     - Bench and gate-level runs of ``occ_metal`` and ``occ_eco_metal`` (``+test=framing,dropped``), the patched unit benches, and sign-off's mutants check on the patched RTL; the mutant table in ``runs/metal_eco.rst``
+   * - M2
+     - High
+     - The register block keeps no synchronized reset or access term as a net, so the change needs 30 to 40 gates near it, where a cluster of the standard mix holds about seven of a kind, and a metal change cannot resize a weak driver.
+     - The change is mapped onto the spares of the placed base before it is routed. The register block and ingest clusters take a larger mix sized from that count so that they hold the change twice, and every cluster has three-input gates, a BUFx8 and an INVx8.
+     - ``make spare-trial`` (27 gates and one flop), run record ``runs/spares.rst``; ``occ_metal`` slew and timing at sign-off
+   * - M3
+     - High
+     - At FF the ungated tree clocks earlier than a lane's gated branch, so a lane change fed from an ungated spare flop through one gate would miss hold, and the spare would keep clocking while the lane's gate is off.
+     - Each spare flop hangs on its own unit's clock branch, gated for the lanes, ingest and output and ungated for the register block and sequencer, with two on ``clk_reg``. It is placed before the tree and the scan stitch, which balance and chain it with the design.
+     - The spare report (``make spare-report``) with each flop's branch, leaf and chain; FF hold of every level at sign-off
+   * - M4
+     - High
+     - The router also moves neighbouring nets and the clock trunks when it routes a few changed nets, so the tree's wiring and most signal masks would change while the clock-tree cells still compare equal.
+     - The changed nets are routed in a scratch session from the DEF with every other net held as special wiring, on M2 to M4, and spliced into the patched DEF. ``[frozen]`` keeps ``base_layers`` and the layers that the change leaves alone, and ``scripts/wiring_diff.py`` lists every net whose wiring differs.
+     - ``occ_metal`` and ``occ_eco_metal`` frozen checks, the wiring report (seen to fail on a revision with one other net changed) and the mask report, in ``runs/metal_eco.rst``
+   * - M5
+     - High
+     - Both 1.0 GHz revisions ship, and the tie-break's cells give ``occ_eco`` base layers of its own, so a change on ``occ`` alone leaves the tie-break part without TILE_DROPPED.
+     - One script applies the change to both 1.0 GHz revisions, and INFO[11:8] tells the four apart. The 1.2 GHz revisions take the same script later.
+     - Sign-off of ``occ_metal`` and ``occ_eco_metal``; the README lists the 1.2 GHz metal revisions as not built

@@ -704,7 +704,90 @@ Level               Clock    Built from                                   Sign-o
 ==================  =======  ===========================================  ==============================
 
 The four levels build from one checkout, each in a folder of its own under ``build/``, and ``make signoff`` rebuilds all of them.
-The released RTL, flow settings and ECO script stay unchanged, because the ECO script edits the frozen base netlist cell by cell and any RTL edit re-maps the whole block (run record *Trial of the tie-break ECO*).
+The released RTL stays unchanged, because the ECO script edits the base netlist cell by cell and any RTL edit re-maps the whole block (run record *Trial of the tie-break ECO*).
+One ECO script serves both grades, with each grade's choices in its settings file.
 The grade's settings are in ``flow/settings_1200.tcl``, read after ``flow/settings.tcl``.
 ``constraints/occ_1200_func.sdc`` and ``constraints/occ_1200_shift.sdc`` set the core period and the 0.8 ns bound and then read the released constraints.
 An RTL change for the grade, if one is ever needed, is a patch applied to a copy of the RTL for the two 1.2 GHz levels only, with the tie-break patch after it.
+
+Spare cells and the metal-only change
+=====================================
+
+Both bases carry spare cells, so that a change found after the base-layer masks are made needs new metal masks only.
+We show that they serve with one metal-only change, TILE_DROPPED, on both shipping revisions of the 1.0 GHz grade.
+
+Spare mix and placement
+-----------------------
+
+A cluster holds the gates that control changes are made of, with its inputs on tie cells and its outputs open:
+
+* two each of NAND2 and NOR2, one each of AND2, OR2, NAND3, NOR3, AND3, OR3, AO22, OA22 and XOR2, and two inverters,
+* a BUFx8 and an INVx8, since a metal change cannot resize a weak driver on a long net,
+* one scan flop of the design's type (SDFHx1), with its D tied and its scan enable on ``scan_en``.
+
+Clusters at the register block and the ingest take a larger mix, set from the trial below so that they hold that change twice: four NOR2, three each of NAND2, OR2, AND3 and NOR3, two each of AND2, NAND3 and INVx1, and one each of the rest.
+Each row of six gates has its own tie cell, which keeps every tie net short.
+
+``flow/spares.tcl`` places the clusters after global placement and before the scan stitch and the tree.
+It finds the units by the first level of the instance hierarchy and their registers by query, and places sites greedily, each where it brings the most uncovered registers within reach:
+
+==========================================  ==========
+Registers or cells                          Reach
+==========================================  ==========
+Register block, ingest, sequencer, output   20 um
+Each lane, counting its own sites only      30 um
+Every cell                                  35 um
+==========================================  ==========
+
+A lane counts only its own sites, so that every lane channel has clusters whose flop is on the lane's branch.
+The 35 um reach over every cell at placement keeps the tree and repair buffers added later within about 40 um of a cluster.
+
+Each spare flop hangs on its unit's clock branch (the lane's, ingest's or output's clock gate, or the ungated tree for the register block and the sequencer), and two more at the register block sit on ``clk_reg`` near the port's registers.
+The tree builder balances them with the design's flops, and the scan stitch puts them into the chains of their clock, which stay balanced.
+Spare gates and their tie cells are dont_touch, so repair and the tie-break ECO leave them alone, and the flops are not, because the tree builder stops on a dont_touch flop.
+``make spare-report`` lists every cluster, the farthest register of each unit and the farthest cell from a cluster, and each spare flop's branch, leaf and chain.
+
+The change
+----------
+
+TILE_DROPPED (STATUS[2]) is set when the ingest drops a tile that has taken a beat and not its last, by a framing error or by a TUSER beat (section Dropped tiles of the interface specification).
+In the RTL it is ``flush && tile_open`` in the ingest and a sticky flag in the register block, where a drop wins over the clearing write and a core reset over both.
+INFO[11:8] becomes feature bits, so the base reads 0, the tie-break revision 1, ``occ_metal`` 2 and ``occ_eco_metal`` 3.
+``eco/tile_dropped.patch`` applies to the released RTL and after the tie-break patch, and ``eco/tile_dropped_tests.patch`` to the bench.
+
+The register block keeps no synchronized reset or access term as a net, so the change rebuilds them as the tie-break ECO did.
+Mapped onto the spares (``eco/metal.tcl``) it takes 27 gates and one flop on the base:
+
+* 8 for the reset and access terms,
+* 5 for the STATUS decode and the clearing write,
+* 3 at the ingest for the drop (a valid TUSER beat or the framing error's next state, while a tile is open),
+* 3 for the flag's next state and the flop,
+* 3 for the STATUS read, and 4 for the INFO read and 2 OR gates into the read register's next state.
+
+On the tie-break revision the reset, access and INFO read terms already exist as nets of its ECO, and the script reuses them, so the change takes 15 gates and the flop there.
+
+Metal-only layout
+-----------------
+
+The script works on the routed revision.
+It picks the nearest free spare of each kind to the middle of the gate's drivers and loads, cuts the spare's tie connections and connects it, and no cell is added, removed, moved or resized.
+A net that lost a pin loses its wires, and a net that only gained loads keeps them.
+The router also moves other nets to make way, so the changed nets are routed in a scratch session from the DEF in which every other net is held as special wiring (``eco/metal_route.tcl``), on M2 to M4, and ``scripts/splice_nets.py`` puts their routing into the patched DEF.
+A new branch can still join a changed net's own wire where that wire runs on M5 or above, by a via, so a few upper masks take one or two vias.
+Sign-off's frozen check holds the base layers, the tree, the pins and the outline against the routed start, and each metal level lists the layers that its change leaves alone.
+``scripts/wiring_diff.py`` compares start and revision net by net, and ``scripts/mask_layers.py`` lists the GDS layers that differ.
+
+==================  =======  ===========================================  ==============================
+Level               Clock    Built from                                   Sign-off configuration
+==================  =======  ===========================================  ==============================
+``occ_metal``       1.0 GHz  TILE_DROPPED in metal on the routed ``occ``  ``signoff/occ_metal.toml``
+``occ_eco_metal``   1.0 GHz  The same on the routed ``occ_eco``           ``signoff/occ_eco_metal.toml``
+==================  =======  ===========================================  ==============================
+
+The 1.2 GHz revisions take the same change later by the same script, and are not built in this release.
+
+Hold margin
+-----------
+
+Detailed routing and extraction take up to 9 ps of hold at FF from the global-route estimate, and the released 10 ps margin left 3.9 ps on ``scan_in[7]``.
+Both grades now repair hold with 20 ps, which keeps every level above 10 ps at FF, at the cost of about 2,100 more hold buffers in the 1.0 GHz grade.

@@ -140,3 +140,16 @@ ifeq ($(LEVEL),occ)
 $(eval $(call metal_checks,occ_metal,build/metal))
 $(eval $(call metal_checks,occ_eco_metal,build/eco_metal))
 endif
+
+# SPARE TRIAL
+# The change mapped onto the spares of the placed base, before the base is
+# routed, to size the clusters.
+$(REPORTS)/trial/metal_spares.rpt: $(RESULTS)/5_place.odb eco/metal.tcl $(FLOW_COMMON)
+	@mkdir -p $(@D)
+	RESULTS_DIR=$(@D) REPORTS_DIR=$(@D) SDC_FILE=$(SDC_FILE) GRADE_SETTINGS=$(GRADE_SETTINGS) METAL_MODE=trial \
+		METAL_START=$< $(PNR) eco/metal.tcl > $(LOGS)/spare_trial.log 2>&1 || { tail -n 30 $(LOGS)/spare_trial.log; exit 1; }
+	@grep -E '^metal' $(LOGS)/spare_trial.log
+
+spare-trial: $(REPORTS)/trial/metal_spares.rpt
+
+.PHONY: spare-trial

@@ -336,6 +336,9 @@ foreach entry $used {
 }
 puts $report ""
 dict for {kind count} [lsort -stride 2 $kinds] {
+  if {[string match SDF* $kind]} {
+    continue
+  }
   set left [expr {[dict exists $free_gates $kind] ? [llength [dict get $free_gates $kind]] : 0}]
   puts $report [format "%-12s used %3d, free after %3d" $kind $count $left]
 }

@@ -20,6 +20,16 @@ $(ECO_HANDOFF).sums $(ECO_HANDOFF)/MANIFEST: REVISION_VIEWS := $(ECO_VIEWS)
 $(ECO_HANDOFF).sums $(ECO_HANDOFF)/MANIFEST: REVISION_SIGNOFF := $(SIGNOFF_RUNS)/$(ECO_LEVEL)
 $(ECO_HANDOFF).sums: $(ECO_VIEW_FILES) $(ECO_RESULTS)/final.gds $(ECO_RESULTS)/final.def
 
+# METAL REVISIONS
+define metal_handoff
+$$(HANDOFF)/$(1).sums $$(HANDOFF)/$(1)/MANIFEST: REVISION_RESULTS := $$($(1)_RESULTS)
+$$(HANDOFF)/$(1).sums $$(HANDOFF)/$(1)/MANIFEST: REVISION_VIEWS := $$($(1)_RESULTS)/views
+$$(HANDOFF)/$(1).sums $$(HANDOFF)/$(1)/MANIFEST: REVISION_SIGNOFF := $$(SIGNOFF_RUNS)/$(1)
+$$(HANDOFF)/$(1).sums: $$($(1)_VIEW_FILES) $$($(1)_RESULTS)/final.gds $$($(1)_RESULTS)/final.def
+endef
+
+$(foreach level,$(METAL_LEVELS),$(eval $(call metal_handoff,$(level))))
+
 # INPUT SUMS
 # The sign-off reports and the scan chain report are not made here, so they
 # are checked for rather than named as prerequisites.
@@ -101,7 +111,7 @@ $(HANDOFF)/%/MANIFEST: $(HANDOFF)/%.sums
 	cd $(@D) && find . -type f ! -name 'MANIFEST*' -printf '%P\n' | LC_ALL=C sort | xargs sha256sum > MANIFEST.new
 	mv $(@D)/MANIFEST.new $@
 
-handoff-level: $(BASE_HANDOFF)/MANIFEST $(ECO_HANDOFF)/MANIFEST
+handoff-level: $(BASE_HANDOFF)/MANIFEST $(ECO_HANDOFF)/MANIFEST $(foreach level,$(METAL_LEVELS),$(HANDOFF)/$(level)/MANIFEST)
 
 handoff:
 	for level in $(LEVELS); do $(MAKE) --no-print-directory handoff-level LEVEL=$$level || exit 1; done
