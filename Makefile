@@ -179,42 +179,42 @@ signoff-early: $(RESULTS)/5_place.def
 
 # The own checks run even when the sign-off command fails, and either failure
 # fails the target. RECORD=1 writes the figures of every run to runs/signoff.csv.
-# The grades build side by side, and their sign-off runs take turns under a lock,
-# because each recording run rewrites the whole record file.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS := -j $(SIGNOFF_JOBS) $(if $(filter 1,$(RECORD)),--record)
-SIGNOFF_LOCK := build/signoff/turn.lock
-SIGNOFF_RUN := mkdir -p build/signoff && flock $(SIGNOFF_LOCK) signoff run
 
-signoff-level:
+# Everything that the grade's sign-off runs and own checks read.
+signoff-build:
 	$(MAKE) --no-print-directory final views picture-final spare-report $(SYNTH_NETLIST)
+	$(MAKE) --no-print-directory eco eco-synth eco-picture
+	$(foreach level,$(METAL_LEVELS),$(MAKE) --no-print-directory $(level) $(level)-picture $($(level)_RESULTS)/synth/occ.v;)
+
+# One sign-off run and its own checks: the grade, the configuration and the
+# own checks' target.
+signoff-one:
 	status=0; \
-	$(SIGNOFF_RUN) signoff/$(LEVEL).toml $(SIGNOFF_FLAGS) --out build/signoff/$(LEVEL) || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
-	$(MAKE) --no-print-directory eco eco-synth eco-picture || exit 1; \
-	$(SIGNOFF_RUN) signoff/$(ECO_LEVEL).toml $(SIGNOFF_FLAGS) --out build/signoff/$(ECO_LEVEL) || status=1; \
-	$(MAKE) --no-print-directory eco-own-checks || status=1; \
-	$(foreach level,$(METAL_LEVELS),\
-		$(MAKE) --no-print-directory $(level) $(level)-picture $($(level)_RESULTS)/synth/occ.v || exit 1; \
-		$(SIGNOFF_RUN) signoff/$(level).toml $(SIGNOFF_FLAGS) --out build/signoff/$(level) || status=1; \
-		$(MAKE) --no-print-directory $(level)-own-checks || status=1;) \
+	signoff run signoff/$(CONFIG).toml $(SIGNOFF_FLAGS) --out build/signoff/$(CONFIG) || status=1; \
+	$(MAKE) --no-print-directory $(CHECKS) || status=1; \
 	exit $$status
 
-# The 1.2 GHz grade's sign-off compares its pins and outline with the released
-# base, so both grades are routed before either sign-off starts.
+SIGNOFF_RUNS_LIST := occ:occ:own-checks occ_1200:occ_1200:own-checks occ:occ_eco:eco-own-checks \
+	occ_1200:occ_eco_1200:eco-own-checks occ:occ_metal:occ_metal-own-checks occ:occ_eco_metal:occ_eco_metal-own-checks
+
+# The grades build side by side. The 1.2 GHz grade's sign-off compares its
+# pins and outline with the released base, so everything is built before any
+# sign-off starts. Two sign-off runs together overflow the machine's memory,
+# so the six go one after another.
 signoff:
 	mkdir -p build/signoff
 	status=0; pids=; \
 	for level in $(LEVELS); do \
-		$(MAKE) --no-print-directory final LEVEL=$$level > build/signoff/final_$$level.log 2>&1 & pids="$$pids $$!"; \
+		$(MAKE) --no-print-directory signoff-build LEVEL=$$level > build/signoff/build_$$level.log 2>&1 & pids="$$pids $$!"; \
 	done; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
-	if [ $$status != 0 ]; then tail -n 30 build/signoff/final_*.log; exit 1; fi; \
-	pids=; \
-	for level in $(LEVELS); do \
-		$(MAKE) --no-print-directory signoff-level LEVEL=$$level > build/signoff/make_$$level.log 2>&1 & pids="$$pids $$!"; \
+	if [ $$status != 0 ]; then tail -n 30 build/signoff/build_*.log; exit 1; fi; \
+	for run in $(SIGNOFF_RUNS_LIST); do \
+		set -- $$(echo $$run | tr : ' '); \
+		$(MAKE) --no-print-directory signoff-one LEVEL=$$1 CONFIG=$$2 CHECKS=$$3 > build/signoff/make_$$2.log 2>&1 || status=1; \
 	done; \
-	for pid in $$pids; do wait $$pid || status=1; done; \
 	grep -h -E '^SIGNOFF' build/signoff/make_*.log || true; \
 	exit $$status
 
@@ -224,7 +224,7 @@ test:
 .PHONY: all FORCE floorplan pdn place-ci place picture check-floorplan signoff-function \
 	signoff-early test
 
-.PHONY: cts route final views picture-final spare-report signoff signoff-level drc-seeds
+.PHONY: cts route final views picture-final spare-report signoff signoff-build signoff-one drc-seeds
 include eco/eco.mk
 include eco/metal.mk
 include flow/handoff.mk
