@@ -245,6 +245,24 @@ excerpts:
 
 .PHONY: excerpts excerpts-level
 
+# RUN PICTURES
+# Small copies of the finished layouts for runs/: each base with its spares
+# marked, each ECO with its new cells, and each metal revision, at twice the
+# size, with the spares that it uses and its rewired nets.
+RUN_PICTURE_SIZE := 260x520
+
+runs-pictures-level:
+	convert $(REPORTS)/final_spares.png -resize $(RUN_PICTURE_SIZE) -colors 256 \
+		runs/layout$(subst occ,,$(LEVEL)).png
+	convert $(ECO_REPORTS)/final.png -resize $(RUN_PICTURE_SIZE) -colors 256 runs/layout_eco$(subst occ,,$(LEVEL)).png
+	$(foreach level,$(METAL_LEVELS),convert $($(level)_RESULTS)/reports/final.png -resize 520x1040 -colors 256 \
+		runs/layout$(subst occ,,$(level)).png;)
+
+runs-pictures:
+	for level in $(LEVELS); do $(MAKE) --no-print-directory runs-pictures-level LEVEL=$$level || exit 1; done
+
+.PHONY: runs-pictures runs-pictures-level
+
 # WIDER DRC
 # The sign-off's DRC check covers a drawn fifth of the die's 10 um windows.
 # Each further seed draws others in a run of its own, and the window count adds

@@ -3,7 +3,7 @@ Cerveteri-OCC integration notes
 ===============================
 
 Cerveteri-OCC is delivered as a hard macro of 132.57 x 265.14 um that sits between the motion estimator and the interpolator.
-It ships in two revisions with the same outline, pins and supply, and both are signed off against the same limits.
+It ships in revisions with the same outline, pins and supply, all signed off against the same limits: the base and the tie-break ECO revision in two speed grades, and at 1.0 GHz two more revisions that add STATUS.TILE_DROPPED in metal only.
 The port list, port budgets and registers are in *Cerveteri-OCC ports and registers*, and the outline and the other sizes behind these notes are derived in *Cerveteri-OCC specification*.
 
 Clocks
@@ -31,7 +31,8 @@ Clocks
      - Both clocks run at 100 MHz during scan shift
 
 Inside the block the ``clk_core`` insertion delay is at most 350 ps and the skew at most 80 ps at every corner, and the block's timing models give the actual insertion.
-The sign-off of commit 7ad1f38 measured a mean ``clk_core`` arrival at the registers of 268.6 ps at SS and 163.6 ps at FF in the base, and 269.1 ps and 163.9 ps in the ECO revision.
+The sign-off of commit ee050a6 measured a mean ``clk_core`` arrival at the registers of 267.6 ps at SS and 162.6 ps at FF in the base, and 268.0 ps and 162.8 ps in the ECO revision.
+The metal revisions keep the tree of their start.
 The estimator's and interpolator's registers on the two streams must be clocked at that arrival, because the port budgets count from the mean clock arrival at the block's registers.
 
 Both clocks must run during a reset.
@@ -62,7 +63,7 @@ For shift, the tester drives ``scan_en`` and ``scan_mode`` high, runs both clock
 ``scan_mode`` hands the raw reset ports to every flop and opens every clock gate.
 In functional mode both signals must be low, and the functional constraints and timing models hold them at 0.
 Chains 0 to 6 take the input stream's port budget on ``clk_core``, and chain 7 takes the register port's on ``clk_reg``.
-The hold margin of ``scan_in[7]`` into the first stage of the register-port reset synchronizer is only 3.9 ps at FF in both revisions, the smallest in the block, so the SoC should drive that port from a flop close to the block or add delay on its side.
+The block keeps at least 10 ps of hold at FF on every path in every revision (11.8 ps at the least, in the sign-off of commit ee050a6), and the scan ports have their hold inside that.
 
 Pins and routing
 ================
@@ -83,8 +84,8 @@ The block has one supply pair, VDD and VSS, whose pins are the block's M9 straps
 The SoC feeds them from bumps above the block or by joining its M9 grid to them at the block edge.
 The specification's IR-drop limit of 3% per rail is shared between the levels, whose drops add.
 The block grid takes 2.5% and the SoC's grid and bumps may drop 0.5% down to the block's M9 straps.
-The sign-off of commit 7ad1f38 read 1.87% on VDD and 2.04% on VSS for the block in both revisions, fed at its M9 pins with ideal supplies.
-In that run the base drew 89.9 mW on the workload and the ECO revision 90.0 mW, 62.5 mW of it in the SRAMs, whose power is the specification's figure for each macro plus the internal power of its view.
+The sign-off of commit ee050a6 read 1.87% on VDD and 2.05% on VSS for the block in every 1.0 GHz revision, fed at its M9 pins with ideal supplies.
+In that run the base drew 90.4 mW on the workload and the ECO revision 90.6 mW, 62.5 mW of it in the SRAMs, whose power is the specification's figure for each macro plus the internal power of its view.
 
 What the SoC provides
 =====================
@@ -105,7 +106,8 @@ Software
   The next frame start takes the whole set.
 * A framing error sets STATUS.FRAMING_ERROR, and the block recovers by itself at the next frame start.
   Software clears the bit by writing 1 to it.
-* INFO gives the lane count and the revision.
+* INFO gives the lane count and the feature bits of the revision (section Spare cells and metal revisions).
+* STATUS.TILE_DROPPED, where INFO[9] is set, tells software that a frame has tiles without labels. Software clears it by writing 1 to bit 2.
 
 ECO revision
 ============
@@ -158,24 +160,58 @@ A supply path that gives 0.5% for the released block therefore gives about 0.6% 
 The block grid takes the remaining 2.4% of the specification's 3% per rail.
 
 ==========================================  ================  ================
-Sign-off of commit 744bdac                  ``occ_1200``      ``occ_eco_1200``
+Sign-off of commit ee050a6                  ``occ_1200``      ``occ_eco_1200``
 ==========================================  ================  ================
-Mean ``clk_core`` arrival, SS               288.4 ps          288.8 ps
-Mean ``clk_core`` arrival, FF               174.5 ps          174.8 ps
-Worst hold slack at FF                      +13.8 ps          +13.6 ps
+Mean ``clk_core`` arrival, SS               279.2 ps          279.5 ps
+Mean ``clk_core`` arrival, FF               172.5 ps          172.6 ps
+Worst hold slack at FF                      +13.7 ps          +14.8 ps
 Static IR drop, VDD                         1.41%             1.41%
 Static IR drop, VSS                         1.53%             1.53%
-Power on the workload                       108.2 mW          108.4 mW
+Power on the workload                       108.5 mW          108.6 mW
 ==========================================  ================  ================
 
 Each level is handed over in a folder of its own, ``build/handoff/occ_1200/`` and ``build/handoff/occ_eco_1200/``, with the same files and under the same rule as the released folders (section Hand-off).
-The cell is called ``occ`` in all four folders, so a chip takes its views from one folder only.
+The cell is called ``occ`` in all six folders, so a chip takes its views from one folder only.
+
+Spare cells and metal revisions
+===============================
+
+Both bases carry spare cells for changes in metal only.
+Each cluster holds tied gates with open outputs (NAND2, NOR2, AND2, OR2, NAND3, NOR3, AND3, OR3, AO22, OA22, XOR2, inverters, a BUFx8 and an INVx8), one free scan flop on its unit's clock branch and in a scan chain of its clock, and tie cells.
+``build/<level>/reports/spares.rpt``, written by ``make spare-report``, lists the clusters, their cells, the farthest register of each unit from a cluster, and every spare flop with its clock branch, leaf and chain.
+
+=========================================  ================  ================
+Spare inventory                            ``occ``           ``occ_1200``
+=========================================  ================  ================
+Clusters                                   37                40
+Cells                                      883 (1.64%)       985 (1.80%)
+Spare flops (``clk_reg`` among them)       39 (2)            42 (2)
+Farthest register of a control unit        19.6 um           21.0 um
+Farthest register of a lane                24.7 um           26.7 um
+=========================================  ================  ================
+
+A metal change must leave the spare flops of a lane, the ingest or the output on their gated branch, and take an ungated flop for state that must update while the unit's clock is off.
+
+The 1.0 GHz grade ships two more revisions, which add STATUS.TILE_DROPPED (section Dropped tiles of the interface specification) in metal on the routed base and ECO revisions.
+They have the base layers, clock tree, pins and outline of their start, so a chip can take a metal revision without changing its base masks.
+
+==================  ==========  =================  ==========================================
+Revision            INFO[11:8]  Start              Masks that differ from the start
+==================  ==========  =================  ==========================================
+``occ``             0           -                  -
+``occ_eco``         1           ``occ``            all (cells added)
+``occ_metal``       2           ``occ``            V1, M2, V2, M3, V3, M4, V4 and M5 (one via)
+``occ_eco_metal``   3           ``occ_eco``        V1 to V5 and M2 to M6 (one via stack)
+==================  ==========  =================  ==========================================
+
+Software can read INFO[9] to know whether STATUS.TILE_DROPPED exists.
+The 1.2 GHz revisions take the same change later and are not built yet.
 
 Hand-off
 ========
 
-Each revision is handed over as one folder, ``build/handoff/occ/`` for the base and ``build/handoff/occ_eco/`` for the ECO, which ``make handoff`` assembles.
-The cell is called ``occ`` in both, and a MANIFEST lists every file with its SHA-256.
+Each revision is handed over as one folder, ``build/handoff/occ/`` for the base, ``build/handoff/occ_eco/`` for the ECO and ``build/handoff/occ_metal/`` and ``build/handoff/occ_eco_metal/`` for the metal revisions, which ``make handoff`` assembles.
+The cell is called ``occ`` in each, and a MANIFEST lists every file with its SHA-256.
 A folder is written only when the revision's last sign-off run passed and recorded the same SHA-256 for the GDS and DEF as the files at hand, so the views and reports belong to the layout that sign-off judged.
 
 .. list-table::

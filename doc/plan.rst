@@ -790,4 +790,4 @@ Hold margin
 -----------
 
 Detailed routing and extraction take up to 9 ps of hold at FF from the global-route estimate, and the released 10 ps margin left 3.9 ps on ``scan_in[7]``.
-Both grades now repair hold with 20 ps, which keeps every level above 10 ps at FF, at the cost of about 2,100 more hold buffers in the 1.0 GHz grade.
+Both grades now repair hold with 20 ps, which keeps every level above 10 ps at FF, at the cost of about 2,200 more hold buffers in the 1.0 GHz grade.

@@ -248,7 +248,38 @@ Overflow is global-route overflow and DRC the router's markers.
      - -
      - -
 
-``signoff.csv`` holds the figures of the clean run of commit 744bdac for all four levels, written by ``signoff run --record``, and the sign-off command compares later runs with it.
-``layout.png`` and ``layout_eco.png`` are the routed 1.0 GHz base and ECO layouts of release 1.0, whose sign-off figures the 744bdac build reproduced, and ``layout_1200.png`` and ``layout_eco_1200.png`` are the 1.2 GHz ones of the 744bdac run.
-They are drawn by ``make picture-final`` and ``make eco-picture`` (the ECO's new cells circled in red) and reduced with ImageMagick (``convert final.png -resize 260x -colors 64``).
-``signoff/`` holds excerpts of the 744bdac run for all four levels, written by ``make excerpts``.
+   * - Spare cells in both bases, trial of the metal change
+     - `spares.rst <spares.rst>`_
+     - sign-off (SIGNOFF PASS)
+     - +123.9, +11.6
+     - 0
+     - +15.3, +13.7
+     - 0
+     - 0
+     - 8,480, 8,596
+     - 54.1, 54.4
+   * - Metal-only TILE_DROPPED on ``occ`` and ``occ_eco``
+     - `metal_eco.rst <metal_eco.rst>`_
+     - sign-off (SIGNOFF PASS, frozen base layers)
+     - +123.7, +102.5
+     - 0
+     - +15.3, +11.8
+     - 0
+     - 0
+     - 8,480, 8,517
+     - 54.1, 54.2
+   * - Clean checkout of ee050a6, all six levels
+     - `release_1_2.rst <release_1_2.rst>`_
+     - sign-off and release sign-off (SIGNOFF PASS, own checks pass)
+     - +123.9, +102.6, +123.7, +102.5, +11.6, +10.7
+     - 0
+     - +15.3, +11.8, +15.3, +11.8, +13.7, +14.8
+     - 0
+     - 0
+     - -
+     - -
+
+``signoff.csv`` holds the figures of the clean run of commit ee050a6 for all six levels, written by ``signoff run --record``, and the sign-off command compares later runs with it.
+``layout.png`` and ``layout_1200.png`` are the routed bases of that run with their spare cells marked in blue, ``layout_eco.png`` and ``layout_eco_1200.png`` the tie-break ECOs with their new cells circled in red, and ``layout_metal.png`` and ``layout_eco_metal.png`` the metal revisions with the spares that they use circled in red and their rewired nets in yellow.
+They are drawn by ``make picture-final``, ``make eco-picture`` and ``make occ_metal-picture occ_eco_metal-picture`` and reduced by ``make runs-pictures``.
+``signoff/`` holds excerpts of the ee050a6 run for all six levels, written by ``make excerpts``.
