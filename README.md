@@ -3,7 +3,7 @@
 Cerveteri-OCC is the occlusion classifier of an 8K frame-rate converter.
 From the motion estimator's four match errors and two vectors per 4x4 block it labels every block as visible, covered, uncovered or unreliable.
 It relaxes tiles of 64 x 16 blocks with a programmable smoothness penalty over 1 to 12 raster passes and streams the labels to the interpolator.
-It is one flat ASAP7 block with four relaxation lanes, eleven SRAMs and about 51,000 to 54,000 placed cells, in two speed grades of 1.0 and 1.2 GHz, with spare cells for metal-only changes.
+It is one flat ASAP7 block with four relaxation lanes, eleven SRAMs and about 54,000 to 55,000 placed cells, in two speed grades of 1.0 and 1.2 GHz, with spare cells for metal-only changes.
 
 <img src="runs/layout.png" alt="Routed layout of the 1.0 GHz base, north up, with its spare cells in blue: the above-row store on the west edge, the eight cost banks in two columns around the lane channel, the label plane on the east edge" width="200">
 
