@@ -270,7 +270,7 @@ Overflow is global-route overflow and DRC the router's markers.
      - 54.1, 54.2
    * - Clean checkout of ee050a6, all six levels
      - `release_1_2.rst <release_1_2.rst>`_
-     - sign-off and release sign-off (SIGNOFF PASS, own checks pass)
+     - sign-off and release sign-off (SIGNOFF PASS, own checks pass, hand-off)
      - +123.9, +102.6, +123.7, +102.5, +11.6, +10.7
      - 0
      - +15.3, +11.8, +15.3, +11.8, +13.7, +14.8

@@ -51,16 +51,25 @@ It took 1 hour 48 minutes of wall time, part of it beside DRC runs at further se
     slvt_share  PASS 1.9% of 54003 cells (limit 28%)
     outline     PASS die 132.57 x 265.14 um (35149.6 um2), core 128.25 x 260.82 um, margins 2.16 um, utilization 51.95%, pins on their sides
 
-
 On the same build we then ran ``signoff run --release`` for each level, one or two at a time at 4 to 7 jobs each, and ``make handoff``.
 
 ::
 
-RELEASE_LINES
+    SIGNOFF PASS occ: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+    SIGNOFF PASS occ_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+    SIGNOFF PASS occ_metal: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+    SIGNOFF PASS occ_eco_metal: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+    SIGNOFF PASS occ_1200: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+    SIGNOFF PASS occ_eco_1200: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 The release bars admit nothing open, and nothing stood in ``signoff/pending`` or ``tb/pending``.
 Each release run compared its figures with ``runs/signoff.csv`` of the same build, and the record check passed in all six.
-``make handoff`` wrote a folder for each of the six levels under ``build/handoff/``, each with its GDS, LEF, Liberty at SS and FF, netlist, SPEF, an SDC per mode, the sign-off reports and a MANIFEST of sha256 sums.
+``make handoff`` wrote ``build/handoff/occ``, ``occ_eco``, ``occ_metal``, ``occ_eco_metal``, ``occ_1200`` and ``occ_eco_1200``, each with its GDS, LEF, Liberty at SS and FF, netlist, SPEF, an SDC per mode, the sign-off reports and a MANIFEST of sha256 sums.
 
 A trial build of CI on a clean clone of ee050a6 with an empty home folder (``.ci/run``) ended with ``132 passed, 0 failed`` in 520 s.
 
