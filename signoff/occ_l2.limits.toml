@@ -1,0 +1,74 @@
+kind = "block"
+kit = "asap7"
+# Two-lane derivative: the released block at LANES 2 on an outline of its own.
+cells = 60000                  # twice the 29,181 cells of the first synthesis at two lanes, rounded up
+
+[limits]
+ir_drop_pct = 3                # static drop per rail
+
+[routing]
+top_layer = "M7"               # M8 and M9 carry power only
+top_supply_layer = "M9"
+
+[power]
+macro_mw.fakeram_256x64 = 2.5
+macro_mw.fakeram7_2048x39 = 3.0
+macro_mw.fakeregfile_64x64 = 1.5
+
+[timing]
+max_delay_ns = 1.0             # crossings and asynchronous inputs
+
+# CLOCKS
+[[timing.clock]]
+name = "clk_core"
+modes = ["func"]
+period_ns = 1.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = "clk_reg"
+modes = ["func"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
+
+# PORTS
+[[timing.port]]
+name = "s_axis_*"
+modes = ["func"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 3
+
+[[timing.port]]
+name = "m_axis_*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "reg_*"
+modes = ["func"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+# THROUGHPUT
+[[goal]]
+figure = "tile_cycles_at_4_lanes"
+value = "bench_tile_cycles * bench_lanes / 4"
+max = 1100
