@@ -168,7 +168,7 @@ spare-report: $(REPORTS)/spares.rpt
 
 # CHECKS
 check-floorplan: $(RESULTS)/2_2_scan_swap.def $(RESULTS)/5_place.def
-	python3 scripts/check_floorplan.py --settings flow/settings.tcl \
+	python3 scripts/check_floorplan.py --settings flow/settings.tcl $(addprefix --settings ,$(GRADE_SETTINGS)) \
 		--start $(RESULTS)/2_2_scan_swap.def $(RESULTS)/5_place.def
 
 signoff-function:

@@ -91,10 +91,11 @@ set store_y [expr {$above_y - 2 * $macro_halo - $store_height}]
 place_macro -macro_name [$previous_store getName] -location [list $core_left $store_y] \
   -orientation $orientation_previous_store
 
-# The bank stack hangs from the top edge, lane 0 at the top. Bank k sits west
-# of lane k's channel and bank k+4 east of it, both with their pins on the
-# channel. The east column is flush with the core edge and the label plane
-# sits under it, pins facing west, so that the lanes keep the whole width.
+# The bank stack hangs from the top edge. Bank k sits west of the lane
+# channel and bank k+4 east of it, both with their pins on the channel, in the
+# row that the bank-row order gives. The east column is flush with the core
+# edge and the label plane sits under it, pins facing west, so that the lanes
+# keep the whole width.
 lassign [macro_size [lindex $banks 0]] bank_width bank_height
 set bank_west_x [expr {$core_left + $above_width + $ingest_channel}]
 set bank_east_x [expr {$core_right - $bank_width}]
@@ -104,10 +105,16 @@ if {$ingest_channel < $channel_min || $lane_channel < $channel_min} {
   error "floorplan: a channel beside the banks is narrower than $channel_min um"
 }
 
+if {[lsort -integer $bank_row_order] ne {0 1 2 3}} {
+  error "floorplan: the bank-row order must name banks 0 to 3 once each"
+}
+
 set index 0
 foreach bank_name $bank_names {
-  set lane [expr {$index % 4}]
-  set bank_y [expr {$core_top - ($lane + 1) * $bank_height - $lane * $bank_row_gap}]
+  set row [lsearch -exact $bank_row_order [expr {$index % 4}]]
+  set bank_y [expr {$core_top - ($row + 1) * $bank_height - $row * $bank_row_gap}]
+  puts [format "floorplan: bank %d (%s) in row %d, read by lane %d" $index $bank_name $row \
+    [expr {$index % 4 % $lane_count}]]
   if {$index < 4} {
     place_macro -macro_name $bank_name -location [list $bank_west_x $bank_y] \
       -orientation $orientation_bank_west

@@ -27,6 +27,10 @@ set macro_track_margin 0.1
 set row_min_width 14.0
 set ingest_channel 20.0
 set bank_row_gap 4.0
+# Bank rows from the top edge, by bank number modulo 4. Lane k reads the banks
+# whose number modulo 4, modulo the lane count, is k.
+set lane_count 4
+set bank_row_order {0 1 2 3}
 set hold_buffer_cell BUFx2_ASAP7_75t_R
 set hold_buffers_per_input 5
 set label_plane_pattern *label_plane*

@@ -19,7 +19,15 @@ class CheckFailed(Exception):
 
 
 # SETTINGS
+# A comma-separated list reads each file in turn, later files overriding.
 def read_settings(path):
+    settings = {}
+    for part in str(path).split(","):
+        settings.update(read_settings_file(part))
+    return settings
+
+
+def read_settings_file(path):
     settings = {}
     for line in Path(path).read_text().splitlines():
         match = re.match(r"\s*set\s+(\w+)\s+(.*?)\s*(;#.*)?$", line)
@@ -332,6 +340,34 @@ def check_orientation(design, settings, masters):
     return f"{len(roles)} macros as planned"
 
 
+def check_bank_rows(design, settings, masters):
+    lanes = int(settings["lane_count"])
+    order = [int(value) for value in setting_list(settings, "bank_row_order")]
+    banks = sorted((m for m in macros_of(design, masters) if m.master == settings["bank_master"]),
+                   key=lambda m: natural_key(m.name))
+    if len(banks) != 8 or sorted(order) != [0, 1, 2, 3] or lanes not in (2, 4):
+        raise CheckFailed(f"{len(banks)} banks, bank-row order {order}, {lanes} lanes")
+    heights = sorted({bank.y for bank in banks}, reverse=True)
+    if len(heights) != 4:
+        raise CheckFailed(f"banks stand in {len(heights)} rows, not 4")
+    faults = []
+    rows = collections.defaultdict(list)
+    for index, bank in enumerate(banks):
+        row = heights.index(bank.y)
+        if row != order.index(index % 4):
+            faults.append(f"bank {index} is in row {row}, not row {order.index(index % 4)}")
+        rows[index % 4 % lanes].append(row)
+    for lane, lane_rows in sorted(rows.items()):
+        unique = sorted(set(lane_rows))
+        if unique[-1] - unique[0] != len(unique) - 1:
+            faults.append(f"lane {lane}'s banks are in rows {' '.join(map(str, unique))}, which are not adjacent")
+    detail = ", ".join(f"lane {lane} rows {' '.join(map(str, sorted(set(lane_rows))))}"
+                       for lane, lane_rows in sorted(rows.items()))
+    if faults:
+        raise CheckFailed(f"{detail}; " + "; ".join(faults))
+    return f"{detail} (row 0 at the top)"
+
+
 class Netlist:
     def __init__(self, design, masters):
         self.design = design
@@ -539,7 +575,8 @@ def check_layers(design, settings):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--settings", required=True, help="the flow's settings file")
+    parser.add_argument("--settings", required=True, action="append",
+                        help="the flow's settings file, and any read after it")
     parser.add_argument("--start", required=True, help="DEF of the floorplan with the scan netlist")
     parser.add_argument("--die", nargs=2, type=float, metavar=("WIDTH", "HEIGHT"),
                         help="expected die in um, by default die_width and die_height of the settings")
@@ -548,7 +585,9 @@ def main():
 
     results = []
     try:
-        settings = read_settings(arguments.settings)
+        settings = {}
+        for path in arguments.settings:
+            settings.update(read_settings(path))
         masters = read_masters(settings)
         start = read_def(arguments.start)
         placed = read_def(arguments.placed)
@@ -561,6 +600,7 @@ def main():
               ("keep-outs", lambda: check_keepouts(placed, settings, masters)),
               ("pin sides", lambda: check_pin_sides(placed, settings)),
               ("macro orientation", lambda: check_orientation(placed, settings, masters)),
+              ("bank rows", lambda: check_bank_rows(placed, settings, masters)),
               ("scan chains", lambda: check_scan(placed, settings, masters)),
               ("routing layers", lambda: check_layers(placed, settings))]
     for name, check in checks:

@@ -7,7 +7,7 @@ import pytest
 
 ROOT = Path(__file__).resolve().parent.parent
 CASES = ROOT / "tests" / "cases" / "floorplan"
-CHECKS = ["outline", "keep-outs", "pin sides", "macro orientation", "scan chains", "routing layers"]
+CHECKS = ["outline", "keep-outs", "pin sides", "macro orientation", "bank rows", "scan chains", "routing layers"]
 
 
 def case_die(name):
@@ -16,9 +16,11 @@ def case_die(name):
 
 
 # The cases are far smaller than the block, so each run expects the die of its own start DEF.
-def run_check(placed, start="good.def", own_die=True):
+def run_check(placed, start="good.def", own_die=True, more_settings=None):
     command = [sys.executable, str(ROOT / "scripts" / "check_floorplan.py"), "--settings",
                str(ROOT / "flow" / "settings.tcl"), "--start", str(CASES / start), str(CASES / placed)]
+    if more_settings:
+        command += ["--settings", str(more_settings)]
     if own_die:
         command += ["--die", *case_die(start)]
     result = subprocess.run(command, capture_output=True, text=True, cwd=ROOT)
@@ -44,6 +46,7 @@ def test_good_case_passes():
     ("bad_halo.def", "keep-outs"),
     ("bad_pin_side.def", "pin sides"),
     ("bad_orientation.def", "macro orientation"),
+    ("bad_bank_rows.def", "bank rows"),
     ("bad_scan_broken.def", "scan chains"),
     ("bad_scan_domain.def", "scan chains"),
     ("bad_scan_crossing_end.def", "scan chains"),
@@ -67,6 +70,22 @@ def test_bad_outline_fails(start, fault):
     assert failed_checks(verdicts) == ["outline"], output
     outline_line = next(line for line in output.splitlines() if line.startswith("FAIL outline:"))
     assert outline_line.split("; ")[1:] == [fault], output
+
+
+# At two lanes each lane's two bank rows must be adjacent, which the released
+# bank-row order does not give.
+@pytest.mark.parametrize("case, order, verdict, rows", [
+    ("bad_bank_rows.def", "0 2 1 3", "PASS", "lane 0 rows 0 1, lane 1 rows 2 3"),
+    ("good.def", "0 2 1 3", "FAIL", "lane 0 rows 0 2, lane 1 rows 1 3"),
+    ("good.def", "0 1 2 3", "FAIL", "lane 0 rows 0 2, lane 1 rows 1 3"),
+])
+def test_bank_rows_at_two_lanes(tmp_path, case, order, verdict, rows):
+    two_lanes = tmp_path / "settings_two_lanes.tcl"
+    two_lanes.write_text(f"set lane_count 2\nset bank_row_order {{{order}}}\n")
+    code, verdicts, output = run_check(case, more_settings=two_lanes)
+    assert verdicts["bank rows"] == verdict, output
+    assert f"{verdict} bank rows: {rows}" in output, output
+    assert code == (0 if verdict == "PASS" else 1), output
 
 
 def test_die_comes_from_settings():
