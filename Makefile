@@ -4,6 +4,12 @@
 LEVEL ?= occ
 LEVELS := occ occ_1200
 
+# occ_l2 is the two-lane derivative on an outline of its own.
+DERIVATIVES := occ_l2
+ifeq ($(LEVEL),occ_l2)
+LANES := 2
+endif
+
 include tools/tools.mk
 include flow/occ.mk
 include flow/own_checks.mk
@@ -185,7 +191,7 @@ SIGNOFF_FLAGS := -j $(SIGNOFF_JOBS) $(if $(filter 1,$(RECORD)),--record)
 # Everything that the grade's sign-off runs and own checks read.
 signoff-build:
 	$(MAKE) --no-print-directory final views picture-final spare-report $(SYNTH_NETLIST)
-	$(MAKE) --no-print-directory eco eco-synth eco-picture
+	$(if $(ECO_LEVELS),$(MAKE) --no-print-directory eco eco-synth eco-picture)
 	$(foreach level,$(METAL_LEVELS),$(MAKE) --no-print-directory $(level) $(level)-picture $($(level)_RESULTS)/synth/occ.v;)
 
 # One sign-off run and its own checks: the grade, the configuration and the
@@ -197,7 +203,8 @@ signoff-one:
 	exit $$status
 
 SIGNOFF_RUNS_LIST := occ:occ:own-checks occ_1200:occ_1200:own-checks occ:occ_eco:eco-own-checks \
-	occ_1200:occ_eco_1200:eco-own-checks occ:occ_metal:occ_metal-own-checks occ:occ_eco_metal:occ_eco_metal-own-checks
+	occ_1200:occ_eco_1200:eco-own-checks occ:occ_metal:occ_metal-own-checks occ:occ_eco_metal:occ_eco_metal-own-checks \
+	occ_l2:occ_l2:own-checks
 
 # The grades build side by side. The 1.2 GHz grade's sign-off compares its
 # pins and outline with the released base, so everything is built before any
@@ -206,7 +213,7 @@ SIGNOFF_RUNS_LIST := occ:occ:own-checks occ_1200:occ_1200:own-checks occ:occ_eco
 signoff:
 	mkdir -p build/signoff
 	status=0; pids=; \
-	for level in $(LEVELS); do \
+	for level in $(LEVELS) $(DERIVATIVES); do \
 		$(MAKE) --no-print-directory signoff-build LEVEL=$$level > build/signoff/build_$$level.log 2>&1 & pids="$$pids $$!"; \
 	done; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
@@ -227,6 +234,7 @@ test:
 .PHONY: cts route final views picture-final spare-report signoff signoff-build signoff-one drc-seeds
 include eco/eco.mk
 include eco/metal.mk
+include flow/derivative.mk
 include flow/handoff.mk
 
 # RUN EXCERPTS
@@ -234,14 +242,14 @@ include flow/handoff.mk
 excerpts-level:
 	python3 scripts/signoff_excerpts.py --run build/signoff/$(LEVEL) --own-checks $(OWN_CHECKS_DIR) \
 		--name $(LEVEL) --commit $$(git rev-parse --short HEAD) --out runs/signoff
-	python3 scripts/signoff_excerpts.py --run build/signoff/$(ECO_LEVEL) --own-checks $(ECO_OWN_CHECKS_DIR) \
-		--name $(ECO_LEVEL) --commit $$(git rev-parse --short HEAD) --out runs/signoff
+	$(foreach level,$(ECO_LEVELS),python3 scripts/signoff_excerpts.py --run build/signoff/$(level) \
+		--own-checks $(ECO_OWN_CHECKS_DIR) --name $(level) --commit $$(git rev-parse --short HEAD) --out runs/signoff;)
 	$(foreach level,$(METAL_LEVELS),python3 scripts/signoff_excerpts.py --run build/signoff/$(level) \
 		--own-checks $($(level)_RESULTS)/own_checks --name $(level) --commit $$(git rev-parse --short HEAD) \
 		--out runs/signoff;)
 
 excerpts:
-	for level in $(LEVELS); do $(MAKE) --no-print-directory excerpts-level LEVEL=$$level || exit 1; done
+	for level in $(LEVELS) $(DERIVATIVES); do $(MAKE) --no-print-directory excerpts-level LEVEL=$$level || exit 1; done
 
 .PHONY: excerpts excerpts-level
 
@@ -254,12 +262,13 @@ RUN_PICTURE_SIZE := 260x520
 runs-pictures-level:
 	convert $(REPORTS)/final_spares.png -resize $(RUN_PICTURE_SIZE) -colors 256 \
 		runs/layout$(subst occ,,$(LEVEL)).png
-	convert $(ECO_REPORTS)/final.png -resize $(RUN_PICTURE_SIZE) -colors 256 runs/layout_eco$(subst occ,,$(LEVEL)).png
+	$(if $(ECO_LEVELS),convert $(ECO_REPORTS)/final.png -resize $(RUN_PICTURE_SIZE) -colors 256 \
+		runs/layout_eco$(subst occ,,$(LEVEL)).png)
 	$(foreach level,$(METAL_LEVELS),convert $($(level)_RESULTS)/reports/final.png -resize 520x1040 -colors 256 \
 		runs/layout$(subst occ,,$(level)).png;)
 
 runs-pictures:
-	for level in $(LEVELS); do $(MAKE) --no-print-directory runs-pictures-level LEVEL=$$level || exit 1; done
+	for level in $(LEVELS) $(DERIVATIVES); do $(MAKE) --no-print-directory runs-pictures-level LEVEL=$$level || exit 1; done
 
 .PHONY: runs-pictures runs-pictures-level
 
@@ -269,7 +278,7 @@ runs-pictures:
 # up the die's share that all runs of a revision covered.
 DRC_SEEDS ?= 11 12 13 14
 DRC_JOBS ?= 7
-DRC_LEVELS := $(LEVEL) $(ECO_LEVEL) $(METAL_LEVELS)
+DRC_LEVELS := $(LEVEL) $(ECO_LEVELS) $(METAL_LEVELS)
 DRC_RUNS := $(foreach config,$(DRC_LEVELS),$(foreach seed,$(DRC_SEEDS),build/signoff/drc_$(config)_s$(seed)/report.json))
 
 # Arguments: level, its GDS.
@@ -279,7 +288,7 @@ build/signoff/drc_$(1)_s%/report.json: $(2)
 endef
 
 $(eval $(call drc_seed_runs,$(LEVEL),$(RESULTS)/final.gds))
-$(eval $(call drc_seed_runs,$(ECO_LEVEL),$(ECO_RESULTS)/final.gds))
+$(foreach level,$(ECO_LEVELS),$(eval $(call drc_seed_runs,$(level),$(ECO_RESULTS)/final.gds)))
 $(foreach level,$(METAL_LEVELS),$(eval $(call drc_seed_runs,$(level),$($(level)_RESULTS)/final.gds)))
 
 drc-seeds: $(DRC_RUNS)

@@ -8,6 +8,12 @@ else
 ECO_LEVEL := occ_eco
 ECO_RESULTS := build/eco
 endif
+# The two-lane derivative has the tie-break designed in, so no ECO revision.
+ifeq ($(LEVEL),occ_l2)
+ECO_LEVELS :=
+else
+ECO_LEVELS := $(ECO_LEVEL)
+endif
 ECO_SCRIPT := eco/eco.tcl
 ECO_REPORTS := $(ECO_RESULTS)/reports
 ECO_LOGS := $(ECO_RESULTS)/logs

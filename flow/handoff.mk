@@ -111,9 +111,9 @@ $(HANDOFF)/%/MANIFEST: $(HANDOFF)/%.sums
 	cd $(@D) && find . -type f ! -name 'MANIFEST*' -printf '%P\n' | LC_ALL=C sort | xargs sha256sum > MANIFEST.new
 	mv $(@D)/MANIFEST.new $@
 
-handoff-level: $(BASE_HANDOFF)/MANIFEST $(ECO_HANDOFF)/MANIFEST $(foreach level,$(METAL_LEVELS),$(HANDOFF)/$(level)/MANIFEST)
+handoff-level: $(BASE_HANDOFF)/MANIFEST $(if $(ECO_LEVELS),$(ECO_HANDOFF)/MANIFEST) $(foreach level,$(METAL_LEVELS),$(HANDOFF)/$(level)/MANIFEST)
 
 handoff:
-	for level in $(LEVELS); do $(MAKE) --no-print-directory handoff-level LEVEL=$$level || exit 1; done
+	for level in $(LEVELS) $(DERIVATIVES); do $(MAKE) --no-print-directory handoff-level LEVEL=$$level || exit 1; done
 
 .PHONY: handoff handoff-level

@@ -9,7 +9,7 @@ SIMULATION_MODELS := tb/cells/ICGx2_ASAP7_75t_L.v tb/macros/fakeram_256x64.v tb/
 
 own-checks:
 	python3 scripts/own_checks/run_all.py --out $(OWN_CHECKS_DIR) --jobs $(OWN_CHECKS_JOBS) \
-		--settings flow/settings.tcl --sdc $(SDC_FILE) --netlist $(RESULTS)/final.v \
+		--settings $(OWN_SETTINGS) --sdc $(SDC_FILE) --netlist $(RESULTS)/final.v \
 		--spef $(RESULTS)/final.spef --layout $(RESULTS)/final.def --floorplan $(RESULTS)/2_2_scan_swap.def \
 		--chains $(REPORTS)/scan_chains.rpt --sta "$(STA)" $(addprefix --model ,$(SIMULATION_MODELS))
 

@@ -96,4 +96,11 @@ if {$drc_markers > 0 || $antenna_violations > 0} {
   error "routing: the routed design has $drc_markers router markers and $antenna_violations antenna violations"
 }
 
+# ROUTED HOLD REPAIR
+# A grade may repair hold once more where the extracted routed layout shows
+# that detailed routing took it.
+if {[info exists routed_hold_script]} {
+  source $routed_hold_script
+}
+
 save_stage 8_route

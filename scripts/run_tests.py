@@ -28,6 +28,12 @@ STEPS = [
     ("1.2 GHz: equivalence of the placed netlist", ["make", "equiv-placed", "LEVEL=occ_1200"], "exit"),
     ("1.2 GHz: sign-off early checks on the placed layout", ["make", "signoff-early", "LEVEL=occ_1200"], "exit"),
     ("1.2 GHz: floorplan and scan targets", ["make", "check-floorplan", "LEVEL=occ_1200"], "exit"),
+    ("two lanes: unit benches and top bench in four states", ["make", "derivative-test", "LEVEL=occ_l2"], "exit"),
+    ("two lanes: sign-off lock, design, bench, coverage, mutants", ["make", "signoff-function", "LEVEL=occ_l2"], "exit"),
+    ("two lanes: flow through global placement", ["make", "place-ci", "LEVEL=occ_l2"], "exit"),
+    ("two lanes: equivalence of the placed netlist", ["make", "equiv-placed", "LEVEL=occ_l2"], "exit"),
+    ("two lanes: sign-off early checks on the placed layout", ["make", "signoff-early", "LEVEL=occ_l2"], "exit"),
+    ("two lanes: floorplan and scan targets", ["make", "check-floorplan", "LEVEL=occ_l2"], "exit"),
 ]
 
 

@@ -218,3 +218,33 @@ def test_missing_gds_is_an_error(tmp_path):
     result = subprocess.run(command, capture_output=True, text=True, cwd=ROOT, env=environment)
     assert result.returncode == 1
     assert "absent.gds: no such file" in result.stderr
+
+
+# HOLD CELLS
+
+HOLD_BUFFERS = ROOT / "scripts" / "hold_buffers.py"
+HOLD_CASES = ROOT / "tests" / "cases" / "hold_buffers"
+
+
+def run_hold(*netlists):
+    command = [sys.executable, str(HOLD_BUFFERS)] + [f"{name}={HOLD_CASES / name}.v" for name in netlists]
+    result = subprocess.run(command, capture_output=True, text=True, cwd=ROOT)
+    return result.returncode, result.stdout
+
+
+def test_hold_cells_by_unit_and_cause():
+    code, output = run_hold("good")
+    assert code == 0, output
+    rows = {tuple(line.rsplit(None, 1)[0].split(None, 1)): int(line.split()[-1])
+            for line in output.split("\n\n")[0].splitlines()[1:]}
+    assert rows == {("regs", "register port input"): 2, ("regs", "scan shift"): 1,
+                    ("lanes[0]", "register to register"): 1, ("cost_banks", "SRAM input"): 1,
+                    ("ports", "output port"): 1}, output
+    assert output.splitlines()[-2].split() == ["hold", "cells", "6"], output
+    assert output.splitlines()[-1].split()[-1] == "10", output
+
+
+def test_hold_cell_driving_nothing_fails():
+    code, output = run_hold("good", "bad_open")
+    assert code == 1, output
+    assert output.strip() == f"FAIL {HOLD_CASES / 'bad_open.v'}: hold cell hold5 drives nothing", output

@@ -1,0 +1,3 @@
+# TWO-LANE DERIVATIVE
+# The derivative keeps every target of the released 1.0 GHz grade.
+source [file join [file dirname [info script]] occ_func.sdc]

@@ -1,0 +1,2 @@
+# TWO-LANE DERIVATIVE
+source [file join [file dirname [info script]] occ_shift.sdc]
