@@ -10,6 +10,7 @@ HOLD_NAME = re.compile(r"hold\d+$")
 SEQUENTIAL_PREFIXES = ("SDF", "DFF", "ICG", "DLL", "DHL", "ASYNC")
 PHYSICAL_PREFIXES = ("FILLER", "TAPCELL", "DECAP")
 ENDPOINT_SEARCH = 64
+UNTIMED_PORTS = ("clk_", "scan_en", "scan_mode")
 MACRO_PREFIXES = ("fakeram", "fakeregfile")
 OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "CON", "SN", "L", "H"}
 PORT_CAUSES = [("scan_in", "scan input port"), ("reg_", "register port input"), ("s_axis_", "ingest port input"),
@@ -120,13 +121,32 @@ def classify(path):
                     queue.extend(load for load in loads.get(net, []) if load[0] not in seen)
         raise NetlistError(f"{path}: no register, SRAM or port behind {sink}")
 
+    # A hold cell behind logic whose inputs reach a data port within a few
+    # gates is counted as that port's, since the port's path is the short one.
+    def start_port(net):
+        queue = collections.deque([net])
+        seen = set()
+        while queue and len(seen) < ENDPOINT_SEARCH:
+            net = queue.popleft()
+            port = port_name(net, inputs)
+            if port and not port.startswith(UNTIMED_PORTS):
+                return port
+            name = driver.get(net)
+            if name is None or name in seen or cells[name][0].startswith(SEQUENTIAL_PREFIXES + MACRO_PREFIXES):
+                continue
+            seen.add(name)
+            for pin, nets in cells[name][1].items():
+                if pin not in OUTPUT_PINS:
+                    queue.extend(nets)
+        return None
+
     counts = collections.Counter()
     for name in holds:
         found = sinks(name, {name})
         if not found:
             raise NetlistError(f"{path}: hold cell {name} drives nothing")
         sink, pin = endpoint(*found[0])
-        start = port_name(source_net(name), inputs)
+        start = start_port(source_net(name))
         if sink == "port":
             unit, cause = "ports", "output port"
         else:

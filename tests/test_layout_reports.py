@@ -241,7 +241,7 @@ def test_hold_cells_by_unit_and_cause():
                     ("lanes[0]", "register to register"): 1, ("cost_banks", "SRAM input"): 1,
                     ("ports", "output port"): 1}, output
     assert output.splitlines()[-2].split() == ["hold", "cells", "6"], output
-    assert output.splitlines()[-1].split()[-1] == "10", output
+    assert output.splitlines()[-1].split()[-1] == "11", output
 
 
 def test_hold_cell_driving_nothing_fails():

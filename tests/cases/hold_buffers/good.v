@@ -4,6 +4,7 @@ module occ (clk_core, reg_wdata, scan_in, m_axis_tvalid);
  input [0:0] scan_in;
  output m_axis_tvalid;
 
+ wire n0;
  wire n1;
  wire n2;
  wire n3;
@@ -13,7 +14,10 @@ module occ (clk_core, reg_wdata, scan_in, m_axis_tvalid);
  wire q1;
  wire q2;
 
- BUFx2_ASAP7_75t_R hold1 (.A(reg_wdata[0]),
+ AND2x2_ASAP7_75t_R _00002_ (.A(reg_wdata[0]),
+    .B(q1),
+    .Y(n0));
+ BUFx2_ASAP7_75t_R hold1 (.A(n0),
     .Y(n1));
  BUFx2_ASAP7_75t_R hold2 (.A(n1),
     .Y(n2));
