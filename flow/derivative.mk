@@ -5,7 +5,7 @@
 DERIVATIVE_RESULTS := build/occ_l2
 DERIVATIVE_SOURCE := $(DERIVATIVE_RESULTS)/source
 DERIVATIVE_PATCHES := eco/tie_previous.patch eco/tie_previous_tests.patch eco/tile_dropped.patch \
-	eco/tile_dropped_tests.patch
+	eco/tile_dropped_tests.patch eco/occ_l2_tests.patch
 
 $(DERIVATIVE_RESULTS)/source.sums: FORCE $(DERIVATIVE_PATCHES) $(ECO_SOURCE_INPUTS) designs/occ_l2.json \
 	flow/derivative.mk
