@@ -7,7 +7,7 @@ They worked concrete cases through the design and reported only faults they coul
 Rows R1 to R8 come from the review of the first plan, and rows S1 to S5 from the review of the revised plan.
 Those two reviews worked only from the requirements and the plan.
 S1 replaces the fix first chosen for R6, and S2 the one for R8, and the table gives the design as it now stands.
-The third review covered the 1.2 GHz speed grade, and its rows G1 to G5 follow in a table of their own.
+The third review covered the 1.2 GHz speed grade, and its rows G1 to G5 follow in a table of their own, as do the rows of the later reviews of the spare cells (M1 to M5) and of the two-lane derivative (D1 and D2).
 
 Test references name the testbench runs (``+test=...``), the unit benches in ``tests/unit/``, the model tests in ``tests/test_model.py`` and the run records in ``runs/``.
 
@@ -166,3 +166,30 @@ The review of the spare-cell plan and the TILE_DROPPED change found the rows bel
      - Both 1.0 GHz revisions ship, and the tie-break's cells give ``occ_eco`` base layers of its own, so a change on ``occ`` alone leaves the tie-break part without TILE_DROPPED.
      - One script applies the change to both 1.0 GHz revisions, and INFO[11:8] tells the four apart. The 1.2 GHz revisions take the same script later.
      - Sign-off of ``occ_metal`` and ``occ_eco_metal``; the README lists the 1.2 GHz metal revisions as not built
+
+Two-lane derivative
+-------------------
+
+The review of the two-lane derivative's plan worked ordinary operation, mode changes and budgets through it and found no failing case in function, throughput or the budgets.
+It found the two faults below, both in floorplan and pin rules that the plan had carried over unchanged.
+It also corrected two estimates of the plan: the outline is about 29,000 um2, because the floorplan counts flops at their scan size and macros at their layout size, and the expected setup margin is about +75 to +100 ps, because the released +124 ps is a port path and the derivative carries the tie-break decode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - D1
+     - Medium
+     - The floorplan script puts bank i in row i mod 4. At two lanes lane k reads banks k and k + 2, so lane 0's banks land in rows 0 and 2 and lane 1's in rows 1 and 3. The lanes interleave, and each lane's bank multiplexer spans three bank rows.
+     - The bank-row order is a floorplan setting, 0, 1, 2, 3 by default and 0, 2, 1, 3 for ``occ_l2``, and the lane count another. Lane 1's label reaches lane 0 through lane 0's up-row delay line, and the lanes meet in the middle of the channel.
+     - The floorplan check's ``bank rows`` line on ``occ_l2`` (lane 0 rows 0 and 1, lane 1 rows 2 and 3), its case ``bad_bank_rows.def`` and the two-lane cases in ``tests/test_check_floorplan.py``; ``occ`` and ``occ_1200`` rebuilt to byte-identical floorplan DEFs and signed off (run record ``runs/derivative_l2.rst``)
+   * - D2
+     - Medium
+     - The released pin order exists only in the 1.2 GHz grade's pin file, whose east pins stand at x = 132.5 um and south pins up to x = 130.3 um, outside a die about 120 um wide. Spread along the whole edges instead, most pins would stand behind the edge macros (84% of the west edge, 90% of the east).
+     - The derivative is not drop-in. Its pins are placed as the released base's are, by the pin placer in edge regions clear of the edge macros, with ``clk_core`` at the south-west corner.
+     - The floorplan check's pin sides on ``occ_l2`` and the own outline and pin check; sign-off's routing checks with every pin inside the die

@@ -207,6 +207,28 @@ Revision            INFO[11:8]  Start              Masks that differ from the st
 Software can read INFO[9] to know whether STATUS.TILE_DROPPED exists.
 The 1.2 GHz revisions take the same change later and are not built yet.
 
+Two-lane derivative
+===================
+
+``occ_l2`` is a separate product, the block at two lanes with the tie-break rule and STATUS.TILE_DROPPED built in, for a chip that needs a quarter of the flagship's block rate.
+It is not a drop-in replacement: its die is 120.69 x 241.38 um (29,132 um2), 2:1 like the released block's, and its pins sit on the same edges in regions of their own.
+Ports, registers, resets, modes, clocks, scan ports and the eight chains are those of the released block, and the port budgets are the same.
+INFO reads 0x302, two lanes and feature bits 3, so software finds both CONTROL.TIE_PREVIOUS and STATUS.TILE_DROPPED, and TIE_PREVIOUS resets to 0.
+A 4-pass tile takes 2,062 cycles, about twice the four-lane figure.
+
+=================  ===============================  =====  ==========================================
+Edge               Ports                            Pins   Span from the die's south-west corner
+=================  ===============================  =====  ==========================================
+West               ``s_axis_*``                     132    7.2 to 38.5 um, on M4
+East               ``m_axis_*``                     68     15.1 to 25.1 um, on M4
+South              ``reg_*``, ``clk_reg``, resets,  96     7.2 to 118.4 um, on M5
+                   ``scan_*``
+South-west corner  ``clk_core``                     1      x = 3.2 um, on M5
+=================  ===============================  =====  ==========================================
+
+The supply pins are the M9 straps over the die, as on the released block.
+The derivative is not signed off yet, and no hand-off folder is written for it until it is (section Hand-off).
+
 Hand-off
 ========
 

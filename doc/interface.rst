@@ -371,7 +371,19 @@ The reset curve is entry k = 4k.
 Penalty entry P[a][b] (4 bits, a the block's own label, b the neighbour's) sits in nibble 4a + b of PENALTY0 for a = 0 and 1, and in nibble 4(a-2) + b of PENALTY1 for a = 2 and 3.
 The reset table is 0 on the diagonal and 4 elsewhere.
 
-INFO[11:8] reads 0 on the base revision, 1 on the tie-break revision, 2 on the base with TILE_DROPPED added in metal and 3 on the tie-break revision with TILE_DROPPED added in metal.
+INFO reads as follows on each level.
+
+==================  ===========  ==========  ===========  =====================================================
+Level               INFO         LANES       INFO[11:8]   Revision
+==================  ===========  ==========  ===========  =====================================================
+``occ``             0x00000004   4           0            base
+``occ_eco``         0x00000104   4           1            tie-break revision
+``occ_metal``       0x00000204   4           2            base with TILE_DROPPED added in metal
+``occ_eco_metal``   0x00000304   4           3            tie-break revision with TILE_DROPPED added in metal
+``occ_1200``        0x00000004   4           0            base, 1.2 GHz grade
+``occ_eco_1200``    0x00000104   4           1            tie-break revision, 1.2 GHz grade
+``occ_l2``          0x00000302   2           3            two-lane derivative with both changes designed in
+==================  ===========  ==========  ===========  =====================================================
 
 STATUS.IDLE is 1 when no tile is being loaded, relaxed or output and no initial-label word is waiting.
 Beats that are discarded do not clear it.

@@ -791,3 +791,117 @@ Hold margin
 
 Detailed routing and extraction take up to 9 ps of hold at FF from the global-route estimate, and the released 10 ps margin left 3.9 ps on ``scan_in[7]``.
 Both grades now repair hold with 20 ps, which keeps every level above 10 ps at FF, at the cost of about 2,200 more hold buffers in the 1.0 GHz grade.
+
+Two-lane derivative
+===================
+
+``occ_l2`` is the block at two lanes, with the tie-break rule (CONTROL.TIE_PREVIOUS) and STATUS.TILE_DROPPED designed in, on an outline of its own.
+It serves a second TV line at 8K and 60 frames/s or 4K and 120 frames/s, which needs a quarter of the flagship's block rate.
+It is a new product with its own masks and changes none of the six released levels.
+
+Why two lanes
+-------------
+
+8K at 60 frames/s is 2,073,600 x 60 blocks/s, or 0.124 G blocks/s, and 4K at 120 frames/s is 0.062 G blocks/s.
+At two lanes a pass takes 512 cycles, and the workload run measures a 4-pass tile at 2,062 cycles, within the specification's 1,100 cycles at four lanes scaled by LANES / 4 (2,200 cycles).
+An 8-pass tile then takes about 2,062 + 4 x 512 = 4,110 cycles.
+
+======  ===============  ===============  ===================================
+Passes  Cycles per tile  G blocks/s       8K frames/s (2,040 tile times each)
+======  ===============  ===============  ===================================
+4       2,062 (measured) 0.50             238
+8       4,110            0.25             119
+12      6,158            0.17             80
+======  ===============  ===============  ===================================
+
+Eight passes therefore fit 8K at 60 frames/s twice over.
+
+Sources
+-------
+
+The derivative's sources are made in ``build/occ_l2/source/`` from the committed files by the tie-break and TILE_DROPPED patches and their test patches, in that order, and by one parameter change, ``LANES = 2`` in ``occ.sv`` (``flow/derivative.mk``).
+The released sources stay as they are.
+CONTROL.TIE_PREVIOUS resets to 0, so the derivative behaves as the base until software sets it, and INFO reads 0x302 (two lanes, feature bits 3).
+The testbench is the released one with both test patches and the derivative's run list in ``designs/occ_l2.json``.
+It reads the lane count from INFO, runs the same cases and compares the labels with the model's, which do not depend on the lane count because the update order is the raster order.
+Synthesis runs at LANES 2 with the released script and constraints (``constraints/occ_l2_func.sdc`` reads ``constraints/occ_func.sdc``, since the derivative keeps every target of ``occ``).
+
+Outline
+-------
+
+The outline comes from the derivative's first synthesis, counted as the floorplan counts it, at 52% starting utilization.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Quantity
+     - Value
+   * - Standard cells
+     - 4,862.5 um2 for 30,277 cells, with the 7,290 flops at the size of their scan twin (2,657.6 um2)
+   * - Macros
+     - 9,473.1 um2, the same eleven
+   * - Core area at 52%
+     - (4,862.5 + 9,473.1) / 0.52 = 27,568 um2
+   * - Die width W
+     - (W - 4.32) x (2W - 4.32) = 27,568 gives W = 120.65 um, rounded up to the 0.27 um grid: 120.69 um
+   * - Die outline, 2:1
+     - 120.69 x 241.38 um (29,132 um2)
+   * - Core outline
+     - 116.37 x 237.06 um (27,587 um2)
+   * - Macro share of the core
+     - 34%
+   * - Starting utilization
+     - 51.97%
+
+The die is set in ``flow/settings_l2.tcl``, read after ``flow/settings.tcl``, and the floorplan check holds the derivative to it, to 2:1 and to 52% within 0.5 point.
+
+Floorplan and bank order
+------------------------
+
+The floorplan script and its rules are those of the released block.
+At two lanes lane k reads banks k and k + 2 of each buffer, so the released stacking of bank i in row i mod 4 would put lane 0 in rows 0 and 2 and lane 1 in rows 1 and 3.
+The bank-row order is therefore a setting, ``bank_row_order``, the released 0, 1, 2, 3 by default and 0, 2, 1, 3 for ``occ_l2``, with the lane count in ``lane_count``.
+
+=====  ==============  ====
+Row    Banks           Lane
+=====  ==============  ====
+0      0 and 4         0
+1      2 and 6         0
+2      1 and 5         1
+3      3 and 7         1
+=====  ==============  ====
+
+Each lane's two bank rows are then adjacent, and the lanes meet in the middle of the channel.
+Lane 0's new label goes to lane 1 in the next cycle across that boundary, and lane 1's label reaches lane 0 through lane 0's up-row delay line, with the down weights and labels taken across as well.
+The floorplan prints each bank's row and lane, and the floorplan check fails a lane whose rows are not adjacent.
+With the default order ``occ`` and ``occ_1200`` rebuild to byte-identical floorplan DEFs.
+
+The lane channel is 42.5 um wide, against 54.4 um in the released block, and the four bank rows take 180 um of the 237 um core height.
+The 2048x39 still fits the west edge unrotated, and the label plane sits under the east bank column.
+
+Pins are placed as the released base's are, by the pin placer within edge regions clear of the edge macros, and the released pin file does not apply.
+
+=================  ===============================  =====  ==========================================
+Edge               Ports                            Pins   Span
+=================  ===============================  =====  ==========================================
+West               ``s_axis_*``                     132    7.2 to 38.5 um, under the previous-row store, on M4
+East               ``m_axis_*``                     68     15.1 to 25.1 um, under the label plane, on M4
+South              ``reg_*``, ``clk_reg``, resets,  96     7.2 to 118.4 um, on M5
+                   ``scan_*``
+South-west corner  ``clk_core``                     1      3.2 um from the corner, on M5
+=================  ===============================  =====  ==========================================
+
+The power grid, the clock tree from the south-west corner and the spare clusters follow the released rules on the new die, and the run record gives their figures.
+
+Closure
+-------
+
+Hold is repaired where it is short, not by a blanket margin.
+The 1.0 GHz base took 3,631 hold cells with a 20 ps margin over the whole design.
+On the derivative's first layout with a 10 ps margin, detailed routing and extraction moved the median hold slack at FF by +0.07 ps, and took up to 7 ps on a few dozen ends that start at the register-port and scan inputs.
+The derivative therefore repairs hold with 10 ps before routing, and after detailed routing it extracts the layout and gives more buffers only to the ends under 12 ps, which are then placed and routed alone (``flow/route_hold.tcl``).
+``make hold-report`` lists the hold cells by unit and by cause beside ``occ``'s, and the ends that lost most between global route and the finished layout.
+
+Setup repair keeps 40 ps in hand and placement repair 20 ps, as in the 1.2 GHz grade.
+With the released 10 ps the worst path was a lane's cost adder, a ripple chain of twelve RVT full adders with short wires, at +68 ps in sign-off, below the +75 to +100 ps that the tie-break decode and a first synthesis 52 ps short at two lanes led us to expect.

@@ -278,8 +278,59 @@ Overflow is global-route overflow and DRC the router's markers.
      - 0
      - -
      - -
+   * - Two-lane derivative, first synthesis
+     - `derivative_l2.rst <derivative_l2.rst>`_
+     - synthesis
+     - -52.6 (estimate)
+     - -2.33 (estimate)
+     - -
+     - -
+     - -
+     - 4,331
+     - -
+   * - Two-lane derivative, released margins (run A, working tree)
+     - `derivative_l2.rst <derivative_l2.rst>`_
+     - sign-off (28 passed, record failed)
+     - +68.5
+     - 0
+     - +3.4
+     - 0
+     - 0
+     - 5,203
+     - 53.6
+   * - Two-lane derivative, hold repair after extraction (run B, working tree)
+     - `derivative_l2.rst <derivative_l2.rst>`_
+     - sign-off slack and electrical checks
+     - +68.5
+     - 0
+     - +11.7
+     - 0
+     - 0
+     - -
+     - -
+   * - Two-lane derivative, clean checkout of d26468d (run C)
+     - `derivative_l2.rst <derivative_l2.rst>`_, `mutants_l2.rst <mutants_l2.rst>`_
+     - sign-off (SIGNOFF PASS, own checks pass)
+     - +93.5
+     - 0
+     - +11.8
+     - 0
+     - 0
+     - 5,187
+     - 53.5
+   * - Clean checkout of d26468d, the six released levels
+     - `derivative_l2.rst <derivative_l2.rst>`_
+     - sign-off (SIGNOFF PASS, own checks pass)
+     - +123.9, +102.6, +123.7, +102.5, +11.6, +10.7
+     - 0
+     - +15.3, +11.8, +15.3, +11.8, +13.7, +14.8
+     - 0
+     - 0
+     - -
+     - -
 
-``signoff.csv`` holds the figures of the clean run of commit ee050a6 for all six levels, written by ``signoff run --record``, and the sign-off command compares later runs with it.
-``layout.png`` and ``layout_1200.png`` are the routed bases of that run with their spare cells marked in blue, ``layout_eco.png`` and ``layout_eco_1200.png`` the tie-break ECOs with their new cells circled in red, and ``layout_metal.png`` and ``layout_eco_metal.png`` the metal revisions with the spares that they use circled in red and their rewired nets in yellow.
+``signoff.csv`` holds the figures of the clean run of commit d26468d for all seven levels, written by ``signoff run --record``, and the sign-off command compares later runs with it. Its rows for the six released levels are identical to those of the release 1.2 run (commit ee050a6).
+``layout.png`` and ``layout_1200.png`` are the routed bases of the ee050a6 run with their spare cells marked in blue, ``layout_eco.png`` and ``layout_eco_1200.png`` the tie-break ECOs with their new cells circled in red, and ``layout_metal.png`` and ``layout_eco_metal.png`` the metal revisions with the spares that they use circled in red and their rewired nets in yellow.
+``layout_l2.png`` is the two-lane derivative of the d26468d run with its spare cells in blue.
 They are drawn by ``make picture-final``, ``make eco-picture`` and ``make occ_metal-picture occ_eco_metal-picture`` and reduced by ``make runs-pictures``.
-``signoff/`` holds excerpts of the ee050a6 run for all six levels, written by ``make excerpts``.
+``signoff/`` holds excerpts of the ee050a6 run for the six released levels and of the d26468d run for ``occ_l2``, written by ``make excerpts``.

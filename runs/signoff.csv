@@ -81,6 +81,22 @@ occ_eco_metal,synth_cells,50661
 occ_eco_metal,tile_cycles_at_4_lanes,1040
 occ_eco_metal,timed_endpoints,49393
 occ_eco_metal,wire_length_um,360879
+occ_l2,bench_lanes,2
+occ_l2,bench_tile_cycles,2062
+occ_l2,cell_area_um2,5187.17
+occ_l2,core_area_um2,27586.7
+occ_l2,die_area_um2,29132.2
+occ_l2,excepted_endpoints,1034
+occ_l2,exceptions,12
+occ_l2,hold_slack_ns,0.011793
+occ_l2,max_delays_ns,1
+occ_l2,period_ns,1
+occ_l2,power_mw,78.6848
+occ_l2,setup_slack_ns,0.093527
+occ_l2,synth_cells,30277
+occ_l2,tile_cycles_at_4_lanes,1031
+occ_l2,timed_endpoints,31015
+occ_l2,wire_length_um,251949
 occ_metal,bench_lanes,4
 occ_metal,bench_tile_cycles,1040
 occ_metal,cell_area_um2,8479.87

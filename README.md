@@ -44,6 +44,29 @@ Nothing stands in `signoff/pending` or `tb/pending`.
 | Farthest cell from a cluster | 54.8 um (4 cells beyond 40 um: the clock root, two port buffers, a clock leaf) | 47.3 um (10 beyond 40 um) |
 | Mix per cluster | NAND2, NOR2 (two each), AND2, OR2, NAND3, NOR3, AND3, OR3, AO22, OA22, XOR2, two INVx1, BUFx8, INVx8, one SDFHx1, tie cells; more at the register block and ingest | same |
 
+## Two-lane derivative `occ_l2` (work in progress)
+
+`occ_l2` is a new product for a TV line at 8K and 60 frames/s: the block at two lanes, with the tie-break rule and STATUS.TILE_DROPPED designed in, on a die of its own at the same utilization ([doc/plan.rst](doc/plan.rst), section Two-lane derivative).
+Its sources are made from the released files by the two change patches and `LANES = 2` in its build folder, so the released RTL and bench are unchanged.
+It has been through its first full pass and is not released: release 1.3 waits until its die is locked as a goal.
+Figures from the clean-checkout run of commit d26468d ([runs/derivative_l2.rst](runs/derivative_l2.rst)):
+
+| Target | Specification | `occ_l2` | Source |
+|---|---|---|---|
+| Outline | 2:1 at 52% starting utilization | die 120.69 x 241.38 um (29,132 um2), core 116.37 x 237.06 um, 51.97% at the floorplan | floorplan check, own script |
+| Bank rows | each lane's two rows adjacent | lane 0 rows 0 and 1, lane 1 rows 2 and 3 | floorplan check |
+| Setup at SS, 5% OCV, 30 ps | 1.0 GHz | +93.5 ps (func), +357.0 ps (shift) | sign-off |
+| Hold at FF, own floor 10 ps | no violation | +36.4 ps (SS), +11.8 ps (FF), with 1,472 hold cells (`occ`: 3,631) | sign-off, `make hold-report` |
+| Clock insertion and skew (clk_core) | at most 350 ps and 80 ps | at most 267.9 ps and 49.9 ps over every sink | own clock script |
+| Static IR drop | at most 3% per rail, block share 2.5% | 1.48% VDD, 1.55% VSS | sign-off (estimate) |
+| Power on the workload | (reported) | 78.7 mW, leakage 1.43 mW | sign-off (estimate, TT) |
+| Throughput | at most 2,200 cycles per 4-pass tile at two lanes | 2,062 cycles | testbench workload run |
+| Size | (reported) | 30,277 cells after synthesis, 33,098 placed, 25 spare clusters with 670 cells | sign-off, spare report |
+| SLVT share | at most 28% | 1.7% | own script |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS (28 passed), own checks pass | sign-off, own scripts |
+
+<img src="runs/layout_l2.png" alt="Routed layout of the two-lane derivative, north up, with its spare cells in blue" width="120">
+
 ## Targets and results
 
 Figures from the clean-checkout run of commit ee050a6.
@@ -97,11 +120,13 @@ The tools are the installed `signoff` command, which is the project's sign-off, 
 | `make final views` | clock tree, routing, GDS, and the hand-off views of the base in `build/occ/views/` (`build/occ_1200/views/`) |
 | `make eco` | the tie-break ECO on the routed base, its GDS and views in `build/eco/` (`build/eco_1200/`) |
 | `make metal` | the metal-only change on the routed `occ` and `occ_eco`, with GDS, views, the net-by-net wiring report and the mask report, in `build/metal/` and `build/eco_metal/` |
+| `make derivative-test LEVEL=occ_l2` | the two-lane derivative's unit benches and top bench on its patched sources, in four states; `LEVEL=occ_l2` builds, checks and signs off the derivative in the other targets too |
+| `make hold-report` | the finished layout's hold cells by unit and cause beside the 1.0 GHz base's, and the ends whose hold slack changed most from global route to the extracted layout |
 | `make spare-report`, `make spare-trial` | the spare clusters with their distances and each spare flop's branch and chain; the change mapped onto the spares of the placed base |
-| `make signoff` | all six levels rebuilt to GDS, then the whole sign-off of each, one after another, with its own checks; `RECORD=1` writes `runs/signoff.csv` |
-| `make handoff` | GDS, LEF, Liberty at SS and FF, netlist, SPEF, one SDC per mode and the sign-off reports of each of the six levels in `build/handoff/`, refused unless that level's sign-off passed on the same GDS and DEF |
-| `make drc-seeds` | the DRC check at four further seeds for every level of one grade, and the share of the die's windows that the runs covered |
-| `make excerpts` | the report excerpts in `runs/signoff/` from the last sign-off runs of all six levels |
+| `make signoff` | all six levels and the derivative rebuilt to GDS, then the whole sign-off of each, one after another, with its own checks; `RECORD=1` writes `runs/signoff.csv` |
+| `make handoff` | GDS, LEF, Liberty at SS and FF, netlist, SPEF, one SDC per mode and the sign-off reports of each level in `build/handoff/`, refused unless that level's sign-off passed on the same GDS and DEF |
+| `make drc-seeds` | the DRC check at four further seeds for every level of one grade (or of the derivative with `LEVEL=occ_l2`), and the share of the die's windows that the runs covered |
+| `make excerpts` | the report excerpts in `runs/signoff/` from the last sign-off runs of all seven levels |
 | `make build/occ_1200/reports/cones_9_final.txt LEVEL=occ_1200` | the worst setup slack of each cone that limits the clock (`5_place` for the placed design) |
 | `make own-checks` | the project's own checks of the routed base: scan shift, four-state reset simulation, clock insertion and skew, SLVT share, outline and pins |
 | `python3 model/make_cases.py` | regenerates the test cases in `tests/cases/` from the reference model |
