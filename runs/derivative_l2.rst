@@ -71,7 +71,7 @@ The floorplan check on the placed derivative:
 
 The bank-row order became a setting in commit ecffb7b.
 Before it, ``make floorplan`` of ``occ`` and ``occ_1200`` was run on a clone of the release 1.2 records commit (12c9cec) and after it on ecffb7b, and the floorplan DEFs (``2_2_scan_swap.def``) of both grades were byte-identical, macros included.
-Their clean-checkout sign-off below confirms the released figures.
+The floorplan DEFs of both grades in the clean checkout of d26468d are byte-identical to those of 12c9cec as well, and their sign-off below confirms the released figures.
 
 Pins came from the pin placer in the released edge regions: 132 west pins from 7.2 to 38.5 um under the previous-row store, 68 east pins from 15.1 to 25.1 um under the label plane, 96 south pins from 7.2 to 118.4 um and ``clk_core`` 3.2 um from the corner.
 

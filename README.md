@@ -4,6 +4,7 @@ Cerveteri-OCC is the occlusion classifier of an 8K frame-rate converter.
 From the motion estimator's four match errors and two vectors per 4x4 block it labels every block as visible, covered, uncovered or unreliable.
 It relaxes tiles of 64 x 16 blocks with a programmable smoothness penalty over 1 to 12 raster passes and streams the labels to the interpolator.
 It is one flat ASAP7 block with four relaxation lanes, eleven SRAMs and about 54,000 to 55,000 placed cells, in two speed grades of 1.0 and 1.2 GHz, with spare cells for metal-only changes.
+A two-lane derivative on a smaller die of its own, `occ_l2`, is in progress (section below).
 
 <img src="runs/layout.png" alt="Routed layout of the 1.0 GHz base, north up, with its spare cells in blue: the above-row store on the west edge, the eight cost banks in two columns around the lane channel, the label plane on the east edge" width="200">
 
@@ -29,6 +30,7 @@ One ECO script serves both grades' tie-break ECO, and the 1.0 GHz flow now repai
 
 All six levels are signed off.
 A clean checkout of ee050a6, rebuilt from synthesis to GDS by `make signoff RECORD=1`, gave **SIGNOFF PASS** for all six, and the project's own checks passed on all six layouts ([runs/release_1_2.rst](runs/release_1_2.rst)).
+A clean checkout of d26468d, which adds the derivative and makes the bank-row order a floorplan setting, rebuilt all six again with byte-identical floorplans and the same recorded figures, row for row, and gave **SIGNOFF PASS** for each with its own checks passing ([runs/derivative_l2.rst](runs/derivative_l2.rst)).
 On that build, `signoff run --release` gave **SIGNOFF PASS** for all six, and `make handoff` built the six hand-off folders.
 Nothing stands in `signoff/pending` or `tb/pending`.
 
@@ -63,6 +65,7 @@ Figures from the clean-checkout run of commit d26468d ([runs/derivative_l2.rst](
 | Throughput | at most 2,200 cycles per 4-pass tile at two lanes | 2,062 cycles | testbench workload run |
 | Size | (reported) | 30,277 cells after synthesis, 33,098 placed, 25 spare clusters with 670 cells | sign-off, spare report |
 | SLVT share | at most 28% | 1.7% | own script |
+| DRC, LVS, routing | no error beyond a stock block's | 0 violations in the default draw and four further seeds (42.5% of the windows), 0 router markers | sign-off |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS (28 passed), own checks pass | sign-off, own scripts |
 
 <img src="runs/layout_l2.png" alt="Routed layout of the two-lane derivative, north up, with its spare cells in blue" width="120">
@@ -96,6 +99,8 @@ Figures from the clean-checkout run of commit ee050a6.
 
 ## Open items and what was not checked
 
+- The two-lane derivative passed sign-off on its first full pass, but its die is not yet locked as a goal in its limits, so it is not released and has no hand-off folder. Two of its mutants (extra cost-bank reads by lane 0) change no port and are written up as weaknesses, not proved ([runs/mutants_l2.rst](runs/mutants_l2.rst)). Its setup margin, +93.5 ps, rests on a repair margin of 40 ps; with the released 10 ps a lane's full-adder chain left +68.5 ps.
+
 - The 1.2 GHz revisions have not taken the metal-only change; they take it later by the same script.
 - The metal change routes its new wiring on M2 to M4, but the router joins a changed net's own higher wire by a via where that wire runs higher: `occ_metal` changes one via on V4 and its M5 enclosure, and `occ_eco_metal` a via stack up to M6. Each level's frozen check lists only the layers that stay untouched ([runs/metal_eco.rst](runs/metal_eco.rst)).
 - The spares cost the 1.2 GHz grade most of its setup margin: its worst path, from `m_axis_tready` into the output's head register, took three hold buffers where release 1.1 had one ([runs/spares.rst](runs/spares.rst)).
@@ -104,7 +109,7 @@ Figures from the clean-checkout run of commit ee050a6.
 - The SRAMs have typical timing views only, so slack through them and the power and IR figures are estimates.
 - The limits give no budget for the scan ports; the sign-off configuration times them as the functional ports of their clock.
 - DRC runs on a fifth of the die's windows per run. `make drc-seeds` now covers every level, but on this release only the two metal levels ran one further seed (30.2% of the windows each); the other four levels ran the default draw of 76 of the 378 windows ([runs/release_1_2.rst](runs/release_1_2.rst)). The router found no violation anywhere.
-- The top bench runs at LANES 4 only, since the bench may not override parameters; LANES 2 is covered by the unit benches. Neither ECO nor metal revision was built at LANES 2.
+- The released levels' top bench runs at LANES 4 only, since the bench may not override parameters. The derivative runs the same bench, with both change patches and one more check of input stalls, at LANES 2.
 - Three mutants of the seed draws change no output; their reasons are written out, not proved ([runs/mutants_survivors.rst](runs/mutants_survivors.rst)).
 - Our own equivalence run of the 1.2 GHz ECO netlist against the patched RTL gave no answer, so that ECO's equivalence rests on the sign-off's equivalence checks, which passed.
 - The own checks are not tied to the handed GDS by a checksum, and the hand-off Liberty, LEF and SPEF are not compared with the layout by any check ([doc/integration.rst](doc/integration.rst)).
