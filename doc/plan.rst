@@ -806,13 +806,13 @@ Why two lanes
 At two lanes a pass takes 512 cycles, and the workload run measures a 4-pass tile at 2,062 cycles, within the specification's 1,100 cycles at four lanes scaled by LANES / 4 (2,200 cycles).
 An 8-pass tile then takes about 2,062 + 4 x 512 = 4,110 cycles.
 
-======  ===============  ===============  ===================================
-Passes  Cycles per tile  G blocks/s       8K frames/s (2,040 tile times each)
-======  ===============  ===============  ===================================
-4       2,062 (measured) 0.50             238
-8       4,110            0.25             119
-12      6,158            0.17             80
-======  ===============  ===============  ===================================
+======  =================  ==========  ===================================
+Passes  Cycles per tile    G blocks/s  8K frames/s (2,040 tile times each)
+======  =================  ==========  ===================================
+4       2,062 (measured)   0.50        238
+8       4,110              0.25        119
+12      6,158              0.17        80
+======  =================  ==========  ===================================
 
 Eight passes therefore fit 8K at 60 frames/s twice over.
 

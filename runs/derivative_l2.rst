@@ -144,32 +144,32 @@ Hold cells
 ``make hold-report LEVEL=occ_l2`` counts the hold cells of the finished layout by the unit of the register, SRAM or port that they feed, and by cause, beside the 1.0 GHz base (both built from commit d26468d; the base is the release 1.2 layout, 53,919 cells).
 A cell behind logic that a data port reaches within a few gates counts as that port's.
 
-==========================  ==========  ==========
-Cause                       ``occ``     ``occ_l2``
-==========================  ==========  ==========
-Scan shift                  2,558       537
-Ingest port input           293         317
-SRAM input                  504         511
-Register to register        250         80
-Scan input port             19          26
-Register port input         7           0
-Reset port input            0           1
-All hold cells              3,631       1,472
-Cells without fill and taps 53,930      33,109
-==========================  ==========  ==========
+============================  ==========  ==========
+Cause                         ``occ``     ``occ_l2``
+============================  ==========  ==========
+Scan shift                    2,558       537
+Ingest port input             293         317
+SRAM input                    504         511
+Register to register          250         80
+Scan input port               19          26
+Register port input           7           0
+Reset port input              0           1
+All hold cells                3,631       1,472
+Cells without fill and taps   53,930      33,109
+============================  ==========  ==========
 
-=============  ==========  ==========
-Unit           ``occ``     ``occ_l2``
-=============  ==========  ==========
-Lanes          2,171       465
-Ingest         851         459
-Cost banks     266         240
-Label plane    143         223
-Sequencer      67          51
-Register block 57          25
-Output         60          3
-Spares         16          6
-=============  ==========  ==========
+==============  ==========  ==========
+Unit            ``occ``     ``occ_l2``
+==============  ==========  ==========
+Lanes           2,171       465
+Ingest          851         459
+Cost banks      266         240
+Label plane     143         223
+Sequencer       67          51
+Register block  57          25
+Output          60          3
+Spares          16          6
+==============  ==========  ==========
 
 The 20 ps margin spent most of the base's cells on scan shift paths between neighbouring flops, which the derivative's 10 ps leaves alone.
 The SRAM inputs need about 50 ps of hold at every corner by their views, so their count stays, and the ingest's port inputs keep theirs because the input delay's early edge is 0.
