@@ -227,7 +227,8 @@ South-west corner  ``clk_core``                     1      x = 3.2 um, on M5
 =================  ===============================  =====  ==========================================
 
 The supply pins are the M9 straps over the die, as on the released block.
-The derivative is not signed off yet, and no hand-off folder is written for it until it is (section Hand-off).
+The derivative passed sign-off on its first full layout, and ``make handoff`` writes its folder, ``build/handoff/occ_l2/``, under the rule of section Hand-off.
+It is not released, because its die is not yet a goal of its locked limits.
 
 Hand-off
 ========

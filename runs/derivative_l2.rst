@@ -237,4 +237,4 @@ Not checked
 
 * The derivative's die is not yet a goal in its locked limits, so sign-off does not hold the outline to it; the floorplan check and the own outline check hold it to the settings.
 * SRAM timing and power rest on typical views, so slack through the SRAMs, power and IR drop are estimates.
-* The derivative has no hand-off folder: ``make handoff`` refuses a level until a passing sign-off of the same GDS and DEF stands, and the release of the derivative waits for its die goal.
+* ``make handoff`` on the clean build wrote the derivative's folder with the six released ones, from this passing run, but the derivative is not released and its views were not used by any check; the release waits for its die goal.

@@ -99,7 +99,7 @@ Figures from the clean-checkout run of commit ee050a6.
 
 ## Open items and what was not checked
 
-- The two-lane derivative passed sign-off on its first full pass, but its die is not yet locked as a goal in its limits, so it is not released and has no hand-off folder. Two of its mutants (extra cost-bank reads by lane 0) change no port and are written up as weaknesses, not proved ([runs/mutants_l2.rst](runs/mutants_l2.rst)). Its setup margin, +93.5 ps, rests on a repair margin of 40 ps; with the released 10 ps a lane's full-adder chain left +68.5 ps.
+- The two-lane derivative passed sign-off on its first full pass, but its die is not yet locked as a goal in its limits, so it is not released; `make handoff` builds its folder beside the six released ones. Two of its mutants (extra cost-bank reads by lane 0) change no port and are written up as weaknesses, not proved ([runs/mutants_l2.rst](runs/mutants_l2.rst)). Its setup margin, +93.5 ps, rests on a repair margin of 40 ps; with the released 10 ps a lane's full-adder chain left +68.5 ps.
 
 - The 1.2 GHz revisions have not taken the metal-only change; they take it later by the same script.
 - The metal change routes its new wiring on M2 to M4, but the router joins a changed net's own higher wire by a via where that wire runs higher: `occ_metal` changes one via on V4 and its M5 enclosure, and `occ_eco_metal` a via stack up to M6. Each level's frozen check lists only the layers that stay untouched ([runs/metal_eco.rst](runs/metal_eco.rst)).
