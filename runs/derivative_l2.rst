@@ -231,6 +231,13 @@ Mutants                2 survivors of the draw (8 and 25) that change no port, r
 =====================  =================================================================================
 
 After this run a new bench check (``eco/occ_l2_tests.patch``, commit 5f1c821) caught control mutant 105, and a whole sign-off of the derivative on the same layout at commit ef1e740 gave 28 passed and 20/20 control mutants, with only ``record`` failing because ``runs/signoff.csv`` had no row for the level yet.
+Once the clean run's rows were committed, a whole sign-off at commit 2aa5709, on the working-tree build whose DEF is byte-identical to the clean one, gave:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 861 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS occ_l2: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 Not checked
 -----------

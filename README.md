@@ -66,7 +66,7 @@ Figures from the clean-checkout run of commit d26468d ([runs/derivative_l2.rst](
 | Size | (reported) | 30,277 cells after synthesis, 33,098 placed, 25 spare clusters with 670 cells | sign-off, spare report |
 | SLVT share | at most 28% | 1.7% | own script |
 | DRC, LVS, routing | no error beyond a stock block's | 0 violations in the default draw and four further seeds (42.5% of the windows), 0 router markers | sign-off |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS (28 passed), own checks pass | sign-off, own scripts |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS (28 passed), own checks pass; at 2aa5709, with the bench's new stall check, SIGNOFF PASS (29 passed) and control mutants 20 of 20 | sign-off, own scripts |
 
 <img src="runs/layout_l2.png" alt="Routed layout of the two-lane derivative, north up, with its spare cells in blue" width="120">
 
