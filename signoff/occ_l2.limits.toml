@@ -72,3 +72,9 @@ load_ff = 5
 figure = "tile_cycles_at_4_lanes"
 value = "bench_tile_cycles * bench_lanes / 4"
 max = 1100
+
+# OUTLINE
+# 2:1 at 52% starting utilization, from the two-lane cells and macros at the first synthesis
+[[goal]]
+figure = "die_area_um2"
+max = 29200
