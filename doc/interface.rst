@@ -569,6 +569,19 @@ The ingest's two write channels carry consecutive rows and so address different 
 A buffer is handed to the ingest only after the lanes' last read of it, and the ingest holds ``s_axis_tready`` low at the tile's first beat until then.
 A bank therefore never sees two accesses in one cycle.
 
+A bank's port passes one access per cycle, so a read that meets a write, or two writes, cannot be seen there.
+The rules above leave an order that a testbench can check at the port instead:
+
+* A bank is loaded in address order.
+  The ingest writes a tile's rows in order and each row's columns in order, and a tile is always 64 columns wide, so every write is at address 0 or one above the bank's previous write.
+* Reads and loads of a bank never interleave.
+  After a bank has been read, its next write starts the load of a new tile, at address 0.
+* A core reset drops the load in progress, and the next load starts at address 0.
+
+No bank is accessed while the synchronized core reset is asserted.
+A core reset of minimum length therefore leaves every bank idle for at least three consecutive cycles, because every flop takes the reset by the fourth edge after the port falls and the synchronized reset rises at least two cycles after the port (section Resets and *Cerveteri-OCC specification*, section Minimum reset lengths).
+Before the first reset a bank's accesses follow no rule.
+
 Registers against the streams
 -----------------------------
 
