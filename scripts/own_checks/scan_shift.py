@@ -90,8 +90,10 @@ def main():
         files, removed, count = simulation.prepare_netlist(
             arguments.netlist, read_settings(arguments.settings), work, [Path(m) for m in arguments.model])
         print(f"netlist: {removed} physical cells left out, {count} cell models from Liberty")
+        # Shifting drives the cost banks from scrambled state and the bench never resets, so their
+        # access order follows no rule here.
         code, text, log = simulation.run(files + [BENCH], "scan_shift_tb",
-                                         [f"+cycles={cycles}", f"+seed={arguments.seed}"],
+                                         [f"+cycles={cycles}", f"+seed={arguments.seed}", "+no_cost_bank_check"],
                                          work, "scan_shift", arguments.timeout)
         if code != 0:
             raise CheckFailed(f"the simulator exited with {code} (log {log})")
