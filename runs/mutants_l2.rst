@@ -130,10 +130,75 @@ A dump of lane 0 in the RTL with each mutation made by hand agrees.
 The words that lane 0 takes differ only at prologue positions 55 and 56 for mutant 8 and 53 to 56 for mutant 25.
 The plane's read and write requests, addresses and write data are identical in ``test=workload`` and ``test=reset_min``, and the lane labels differ only in prologues, at positions 0 and 1 of the first group, where they still carry prologue decisions, and between relaxations.
 
-Both mutants stay as weaknesses of the bench.
+Both mutants were weaknesses of the bench until the check of the next section.
 Note that the cost-bank wrapper's own assertion flags both in RTL simulation, at the first ingest write that meets an extra read (``test=workload`` from zeros: mutant 25 at 1,024 ns, mutant 8 at 2,185 ns).
 The sign-off's mutant runs leave assertions out.
 Its proof reports the two as not equivalent at frame 0, because the macros are cut out and their enables differ, and the rule for idle reads does not set them aside, because lane 0 takes the read data.
+
+Caught at the banks' ports
+--------------------------
+
+A bank's port passes one access per cycle, so the wrapper's rule against a read and a write in one cycle cannot be seen there.
+We wrote what the port does show into *Cerveteri-OCC ports and registers*, section Cost banks: a bank is loaded in address order, and after a read its next write is at address 0, because reads and loads of a bank never interleave.
+The SRAM model now checks this on its own ports and reports an ``$error``, so the check takes part in every simulation that uses the model, the mutant runs on the flattened netlist included.
+
+* Every write must be at address 0 or one above the bank's previous write.
+* The first write after a read must be at address 0.
+* Nothing is judged until the bank has been idle for three cycles in a row, which a core reset of minimum length always gives, or has taken writes at addresses 0, 1 and 2 in consecutive cycles.
+  The second condition is needed for mutant 8, whose bank 6 is never idle.
+* Unknown values pass, as in the wrapper's assertion.
+* ``+no_cost_bank_check`` turns the check off.
+  Only the scan-shift simulation of the own checks sets it, because shifting drives the banks from scrambled state and that bench never resets.
+
+A new unit bench drives one model with a legal sequence (random and unknown accesses before arming, loads, relaxations, loads cut by a reset) and with four rule-breaking ones, and expects the model's error in each.
+It runs as a step of the CI script.
+
+With the same draw, ``test=workload`` now fails first for both mutants in the sign-off's mutant check::
+
+    8:  [2441.000 ns] %Error: fakeram_256x64.v:77: ... cost_banks.banks[6].memory.memory: write at address 64 after a read, where a load must start at address 0
+    25: [1280.000 ns] %Error: fakeram_256x64.v:77: ... cost_banks.banks[0].memory.memory: write at address 64 after a read, where a load must start at address 0
+
+Mutant 8's reads of bank 6 fill the cycles between the rows that the ingest writes there, so the write of row 6 follows a read.
+Mutant 25's requests while lane 0 waits for its first relaxation read bank 0 during the load of buffer 0, and the write of row 4 follows them.
+With each mutation made by hand in a scratch copy of the derived sources and the wrapper's assertion taken out, all twelve runs fail in Verilator for both mutants.
+The first errors come between 2,441 and 18,598 ns for mutant 8 and between 1,040 and 5,223 ns for mutant 25.
+The unmodified copy passes all twelve runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Run
+     - All
+     - Control
+     - Survivors
+     - Out folder
+   * - ``occ_l2``
+     - Before
+     - 28/30 (93.3%)
+     - 20/20 (100%)
+     - 8, 25
+     - ``build/signoff/mut_l2_after``
+   * - ``occ_l2``
+     - After
+     - 30/30 (100%)
+     - 20/20 (100%)
+     - none
+     - ``build/signoff/f1_l2``
+   * - ``occ``
+     - After
+     - 30/30 (100%)
+     - 20/20 (100%)
+     - none
+     - ``build/signoff/f1_occ``
+
+Both runs used ``--only lock,design,bench,coverage,mutants`` with eight jobs.
+Coverage stays at 100% of lines and branches, and the bench figures are unchanged (2,062 tile cycles at two lanes and 1,040 at four).
+The four-lane figures are those of release 1.2.
+
+The rule against two writes in one cycle cannot be seen at the port either, because the wrapper passes channel a's write and drops channel b's.
+Its effect still shows, since the intruding write or the next write of that load breaks the address order.
+A lost word at the end of a load is not seen, and neither is an extra read that only ever meets a write.
 
 What was not checked
 --------------------
