@@ -578,9 +578,10 @@ The rules above leave an order that a testbench can check at the port instead:
   After a bank has been read, its next write starts the load of a new tile, at address 0.
 * A core reset drops the load in progress, and the next load starts at address 0.
 
-No bank is accessed while the synchronized core reset is asserted.
-A core reset of minimum length therefore leaves every bank idle for at least three consecutive cycles, because every flop takes the reset by the fourth edge after the port falls and the synchronized reset rises at least two cycles after the port (section Resets and *Cerveteri-OCC specification*, section Minimum reset lengths).
-Before the first reset a bank's accesses follow no rule.
+Before the first core reset has ended a bank's accesses follow no rule.
+Every testbench of the block must end that reset within 200 core cycles of its start, so a check at a bank's port judges every access from the 256th clock edge on.
+The longest lead-in is that of the minimum-reset test, which runs 6 register cycles of random traffic from a random start state before a reset of minimum length, about 90 core cycles at 1.2 GHz.
+A simulation that never resets the block, such as scan shifting, cannot be judged.
 
 Registers against the streams
 -----------------------------
