@@ -48,14 +48,14 @@ module bank_order_tb;
     end
   endtask
 
-  // Garbage as before the first reset: unknown, then random accesses with a short idle run.
+  // Garbage as before the first reset, for 250 of the 256 cycles that the model does not judge
   task automatic garbage();
     @(negedge clock);
     enable = 1'bx;
     write_enable = 1'bx;
     address = 8'bx;
     repeat (3) @(negedge clock);
-    for (int cycle = 0; cycle < 24; cycle++) begin
+    for (int cycle = 0; cycle < 246; cycle++) begin
       @(negedge clock);
       enable = cycle % 5 != 4;
       write_enable = 1'($urandom);
@@ -86,7 +86,7 @@ module bank_order_tb;
     case (sequence_name)
       // Loads, relaxations, a load cut by a reset and a reset between reads
       "legal": begin
-        idle(3);
+        idle(8);
         tile(4);
         tile(3);
         write_words(0, 70);
@@ -101,7 +101,7 @@ module bank_order_tb;
       end
       // A read between two rows of a load
       "read_in_load": begin
-        idle(3);
+        idle(8);
         tile(4);
         write_words(0, 64);
         read_words(200, 1);
@@ -109,20 +109,21 @@ module bank_order_tb;
       end
       // A write lost to the other channel leaves a gap
       "lost_write": begin
-        idle(3);
+        idle(8);
         tile(2);
         write_words(0, 10);
         write_words(11, 53);
       end
       // A load that starts where a relaxation left off
       "load_after_read": begin
-        idle(3);
+        idle(8);
         write_words(0, 64);
         read_words(0, 64);
         write_words(64, 64);
       end
-      // Never idle for three cycles and loaded with a stray read, as a bank enabled in every cycle
+      // Enabled in every cycle, so reads fill the gaps of the load
       "always_enabled": begin
+        read_words(0, 8);
         for (int row = 0; row < 4; row++) begin
           write_words(64 * row, 64);
           read_words(0, 2);
