@@ -144,24 +144,25 @@ The SRAM model now checks this on its own ports and reports an ``$error``, so th
 
 * Every write must be at address 0 or one above the bank's previous write.
 * The first write after a read must be at address 0.
-* Nothing is judged until the bank has been idle for three cycles in a row, which a core reset of minimum length always gives, or has taken writes at addresses 0, 1 and 2 in consecutive cycles.
-  The second condition is needed for mutant 8, whose bank 6 is never idle.
+* Nothing is judged before the 256th clock edge, because the minimum-reset test runs random traffic from a random start state for up to about 90 core cycles (at 1.2 GHz) before its first reset has ended.
+  A first version started at the first three idle cycles, which a minimum core reset always gives, but garbage gives them too, and gate-level ``test=reset_min`` from a random start then failed at 6 ns.
 * Unknown values pass, as in the wrapper's assertion.
 * ``+no_cost_bank_check`` turns the check off.
   Only the scan-shift simulation of the own checks sets it, because shifting drives the banks from scrambled state and that bench never resets.
 
-A new unit bench drives one model with a legal sequence (random and unknown accesses before arming, loads, relaxations, loads cut by a reset) and with four rule-breaking ones, and expects the model's error in each.
+A new unit bench drives one model with a legal sequence (250 cycles of unknown and random accesses, then loads, relaxations and loads cut by a reset) and with four rule-breaking ones, and expects the model's error in each.
+A fifth rule-breaking run with ``+no_cost_bank_check`` must pass.
 It runs as a step of the CI script.
 
-With the same draw, ``test=workload`` now fails first for both mutants in the sign-off's mutant check::
+With the same draw, the sign-off's mutant check now records ``test=reset_traffic,seed=5,reg_period_ns=10.003`` as the failing run for both mutants::
 
-    8:  [2441.000 ns] %Error: fakeram_256x64.v:77: ... cost_banks.banks[6].memory.memory: write at address 64 after a read, where a load must start at address 0
-    25: [1280.000 ns] %Error: fakeram_256x64.v:77: ... cost_banks.banks[0].memory.memory: write at address 64 after a read, where a load must start at address 0
+    8:  [6384.000 ns] %Error: fakeram_256x64.v:51: ... cost_banks.banks[6].memory.memory: write at address 64 after a read, where a load must start at address 0
+    25: [5223.000 ns] %Error: fakeram_256x64.v:51: ... cost_banks.banks[0].memory.memory: write at address 64 after a read, where a load must start at address 0
 
 Mutant 8's reads of bank 6 fill the cycles between the rows that the ingest writes there, so the write of row 6 follows a read.
-Mutant 25's requests while lane 0 waits for its first relaxation read bank 0 during the load of buffer 0, and the write of row 4 follows them.
+Mutant 25's requests while lane 0 waits for a relaxation read bank 0 during a load of buffer 0, and the write of row 4 follows them (in ``test=workload`` at 1,280 ns, during the first tile).
 With each mutation made by hand in a scratch copy of the derived sources and the wrapper's assertion taken out, all twelve runs fail in Verilator for both mutants.
-The first errors come between 2,441 and 18,598 ns for mutant 8 and between 1,040 and 5,223 ns for mutant 25.
+The first errors come between 2,441 and 18,598 ns for mutant 8 and between 1,029 and 5,223 ns for mutant 25.
 The unmodified copy passes all twelve runs.
 
 .. list-table::
@@ -207,3 +208,8 @@ The reason for mutants 8 and 25 rests on the RTL and on the trace and lane compa
 It was not proved by a tool.
 The trace comparisons ran in Verilator only.
 We did not run gate-level simulation or the rest of the sign-off with the new check.
+
+For the cost-bank order check, the rule at the port rests on the specification's statements and was not proved either.
+We ran it in the twelve runs at both lane counts, in the sign-off's gate-level simulation of ``occ_l2`` (24 of 24 items), in the unit benches and four-state top benches of the released sources, the ECO copy and the derivative, and in the own checks of ``occ_l2``.
+Gate-level simulation and the own checks of the released levels were not rerun.
+A testbench that runs the block for more than 200 cycles before its first core reset has ended will see false errors.
