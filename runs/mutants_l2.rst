@@ -202,7 +202,7 @@ The unmodified copy passes all twelve runs.
 All three runs used ``--only lock,design,bench,coverage,mutants`` with eight jobs.
 Coverage stays at 100% of lines and branches, and the bench figures are unchanged (2,062 tile cycles at two lanes and 1,040 at four).
 The four-lane figures are those of release 1.2.
-With the check started from edge 0, the legal unit-bench run fails 89 times in its first 250 cycles, so the start does matter.
+With the check started from edge 0, the legal unit-bench run reports 89 errors in its first 250 cycles, so the start matters.
 
 The rule against two writes in one cycle cannot be seen at the port either, because the wrapper passes channel a's write and drops channel b's.
 Its effect still shows, since the intruding write or the next write of that load breaks the address order.
