@@ -1,6 +1,6 @@
 # HAND-OFF
-# A revision is handed off only from a sign-off run that passed and judged the
-# same GDS and DEF.
+# A revision is handed off only from a sign-off run and own checks that passed
+# and read the same GDS, DEF, netlist and SPEF as are handed.
 HANDOFF ?= build/handoff
 SIGNOFF_RUNS ?= build/signoff
 SIGNOFF_REPORTS := report.json ir/VDD.log ir/VSS.log \
@@ -11,6 +11,7 @@ BASE_HANDOFF := $(HANDOFF)/$(LEVEL)
 $(BASE_HANDOFF).sums $(BASE_HANDOFF)/MANIFEST: REVISION_RESULTS := $(RESULTS)
 $(BASE_HANDOFF).sums $(BASE_HANDOFF)/MANIFEST: REVISION_VIEWS := $(VIEWS)
 $(BASE_HANDOFF).sums $(BASE_HANDOFF)/MANIFEST: REVISION_SIGNOFF := $(SIGNOFF_RUNS)/$(LEVEL)
+$(BASE_HANDOFF).sums $(BASE_HANDOFF)/MANIFEST: REVISION_SPARES := $(REPORTS)/spares.rpt
 $(BASE_HANDOFF).sums: $(VIEW_FILES) $(RESULTS)/final.gds $(RESULTS)/final.def
 
 # ECO REVISION
@@ -35,11 +36,14 @@ $(foreach level,$(METAL_LEVELS),$(eval $(call metal_handoff,$(level))))
 # are checked for rather than named as prerequisites.
 $(HANDOFF)/%.sums: FORCE
 	@mkdir -p $(@D)
-	@for report in $(addprefix $(REVISION_SIGNOFF)/,$(SIGNOFF_REPORTS)) $(REVISION_RESULTS)/reports/scan_chains.rpt; do \
+	@for report in $(addprefix $(REVISION_SIGNOFF)/,$(SIGNOFF_REPORTS)) $(REVISION_RESULTS)/reports/scan_chains.rpt \
+			$(REVISION_RESULTS)/own_checks/results.json $(REVISION_SPARES); do \
 		test -s $$report || { rm -rf $(@D)/$*; echo "handoff: $* has no $$report, so it cannot be handed off"; exit 1; }; \
 	done
 	@{ sha256sum $(filter-out FORCE,$^) $(addprefix $(REVISION_SIGNOFF)/,$(SIGNOFF_REPORTS)) \
-		$(REVISION_RESULTS)/reports/scan_chains.rpt flow/handoff.mk; } > $@.new
+		$(REVISION_RESULTS)/reports/scan_chains.rpt $(REVISION_RESULTS)/own_checks/results.json $(REVISION_SPARES) \
+		$(REVISION_RESULTS)/9_final.odb $(REVISION_RESULTS)/final.v $(REVISION_RESULTS)/final.spef \
+		flow/handoff.mk scripts/handoff_inputs.py; } > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 
 # SIGN-OFF SUMMARY
@@ -69,23 +73,6 @@ VIEW_NAMES := $(notdir $(VIEW_FILES))
 
 $(HANDOFF)/%/MANIFEST: $(HANDOFF)/%.sums
 	rm -rf $(@D)
-	@verdict=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' $(REVISION_SIGNOFF)/report.json); \
-	if [ "$$verdict" != PASS ]; then \
-		echo "handoff: the sign-off run in $(REVISION_SIGNOFF) gave $$verdict, not PASS"; exit 1; \
-	fi
-	@for layout in final.gds final.def; do \
-		judged=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["inputs"].get(sys.argv[2], "nothing"))' \
-			$(REVISION_SIGNOFF)/report.json $(REVISION_RESULTS)/$$layout); \
-		built=$$(sha256sum < $(REVISION_RESULTS)/$$layout | cut -d ' ' -f 1); \
-		if [ "$$judged" = nothing ]; then \
-			echo "handoff: the sign-off run in $(REVISION_SIGNOFF) did not judge $(REVISION_RESULTS)/$$layout"; exit 1; \
-		elif [ "$$judged" != "$$built" ]; then \
-			echo "handoff: the sign-off run in $(REVISION_SIGNOFF) judged another $(REVISION_RESULTS)/$$layout" \
-				"(sha256 $$judged, the file has $$built), so sign it off again"; \
-			exit 1; \
-		fi; \
-	done
-
 	@# The mode SDCs must stand alone and hold what sign-off timed, the level's
 	@# core period included.
 	@period=$$(python3 -c 'import json, sys; print("%g" % round(1000 * [clock["period_ns"] for clock in json.load(open(sys.argv[1]))["clocks"] if clock["port"] == "clk_core"][0], 4))' $(DESIGN_FILE)); \
@@ -104,10 +91,25 @@ $(HANDOFF)/%/MANIFEST: $(HANDOFF)/%.sums
 
 	mkdir -p $(@D)/reports
 	cp $(REVISION_RESULTS)/final.gds $(@D)/$(DESIGN).gds
+	cp $(REVISION_RESULTS)/final.def $(@D)/$(DESIGN).def
 	cp $(addprefix $(REVISION_VIEWS)/,$(VIEW_NAMES)) $(@D)/
 	cd $(REVISION_SIGNOFF) && cp --parents $(SIGNOFF_REPORTS) $(abspath $(@D))/reports/
 	cp $(REVISION_RESULTS)/reports/scan_chains.rpt $(@D)/reports/
 	python3 -c "$$signoff_summary" $(@D)/reports/report.json > $(@D)/reports/signoff.txt
+	cp $(REVISION_RESULTS)/own_checks/results.txt $(@D)/reports/own_checks.txt
+	$(if $(REVISION_SPARES),cp $(REVISION_SPARES) $(@D)/reports/)
+
+	@# The handed files are held to those that sign-off and the own checks read.
+	python3 scripts/handoff_inputs.py --level $* --signoff $(REVISION_SIGNOFF)/report.json \
+		--own-checks $(REVISION_RESULTS)/own_checks/results.json \
+		$(if $(REVISION_SPARES),--spares $(REVISION_SPARES) --database $(REVISION_RESULTS)/9_final.odb \
+			--views-sums $(REVISION_RESULTS)/views.sums) \
+		--gds $(REVISION_RESULTS)/final.gds --handed-gds $(@D)/$(DESIGN).gds \
+		--layout $(REVISION_RESULTS)/final.def --handed-layout $(@D)/$(DESIGN).def \
+		--netlist $(REVISION_RESULTS)/final.v --handed-netlist $(@D)/$(DESIGN).v \
+		--spef $(REVISION_RESULTS)/final.spef --handed-spef $(@D)/$(DESIGN).spef \
+		> $(@D)/reports/inputs.txt || { cat $(@D)/reports/inputs.txt; rm -rf $(@D); exit 1; }
+	@cat $(@D)/reports/inputs.txt
 	cd $(@D) && find . -type f ! -name 'MANIFEST*' -printf '%P\n' | LC_ALL=C sort | xargs sha256sum > MANIFEST.new
 	mv $(@D)/MANIFEST.new $@
 

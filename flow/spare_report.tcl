@@ -1,6 +1,8 @@
 source [file join [file dirname [info script]] common.tcl]
 
-read_db $results_dir/9_final.odb
+set database $results_dir/9_final.odb
+set database_sum [lindex [exec sha256sum $database] 0]
+read_db $database
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -201,4 +203,12 @@ foreach flop [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
     error "spares: [$flop getName] is in no scan chain"
   }
 }
+
+# DATABASE READ
+# The hand-off holds its views to the database that this report read.
+if {[lindex [exec sha256sum $database] 0] ne $database_sum} {
+  error "spares: $database changed while the report ran"
+}
+puts $report ""
+puts $report "read database $database sha256 $database_sum"
 close $report

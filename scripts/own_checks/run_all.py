@@ -1,6 +1,8 @@
 #!/usr/bin/env python3
 
 import argparse
+import hashlib
+import json
 import re
 import subprocess
 import sys
@@ -27,6 +29,37 @@ def commands(arguments, out):
         "outline": python + [str(HERE / "outline.py"), "--settings", arguments.settings,
                              "--floorplan", arguments.floorplan, "--final", arguments.layout],
     }
+
+
+# Files that each check reads, by role, so that a hand-off can be held to them.
+def inputs(arguments):
+    settings = [("settings", path) for path in arguments.settings.split(",")]
+    models = [("model", path) for path in arguments.model]
+    return {
+        "scan_shift": [("netlist", arguments.netlist), ("chains", arguments.chains), *settings, *models],
+        "reset_sim": [("netlist", arguments.netlist), *settings, *models],
+        "clock_tree": [("netlist", arguments.netlist), ("spef", arguments.spef), ("sdc", arguments.sdc), *settings],
+        "slvt_share": [("netlist", arguments.netlist)],
+        "outline": [("layout", arguments.layout), ("floorplan", arguments.floorplan), *settings],
+    }
+
+
+def sha256(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as handle:
+        for block in iter(lambda: handle.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+def sums(files):
+    result = []
+    for role, path in files:
+        try:
+            result.append({"role": role, "path": path, "sha256": sha256(ROOT / path)})
+        except OSError as error:
+            result.append({"role": role, "path": path, "sha256": None, "error": error.strerror})
+    return result
 
 
 def run(name, command, out, timeout):
@@ -65,12 +98,29 @@ def main():
     out = Path(arguments.out)
     out.mkdir(parents=True, exist_ok=True)
     checks = commands(arguments, out)
+    files = inputs(arguments)
+    before = {name: sums(files[name]) for name in checks}
     with ThreadPoolExecutor(max_workers=max(1, min(4, arguments.jobs))) as pool:
         futures = {name: pool.submit(run, name, command, out, arguments.timeout) for name, command in checks.items()}
-        results = {name: future.result() for name, future in futures.items()}
+        results = {name: list(future.result()) for name, future in futures.items()}
 
-    lines = [f"{name:<11} {verdict} {figure}" for name, (verdict, figure) in results.items()]
+    # A file that is missing, or changed while its check ran, fails the check.
+    for name in checks:
+        after = sums(files[name])
+        for read, now in zip(before[name], after):
+            if read["sha256"] is None:
+                results[name] = ["FAIL", f"cannot read {read['path']} ({read['error']})"]
+            elif now["sha256"] != read["sha256"]:
+                results[name] = ["FAIL", f"{read['path']} changed while the check ran"]
+
+    lines = []
+    for name, (verdict, figure) in results.items():
+        lines.append(f"{name:<11} {verdict} {figure}")
+        lines += [f"    read {read['role']} {read['path']} sha256 {read['sha256']}" for read in before[name]]
     (out / "results.txt").write_text("\n".join(lines) + "\n")
+    record = {name: {"verdict": verdict, "figure": figure, "reads": before[name]}
+              for name, (verdict, figure) in results.items()}
+    (out / "results.json").write_text(json.dumps(record, indent=1) + "\n")
     print("\n".join(lines))
     return 0 if all(verdict == "PASS" for verdict, _ in results.values()) else 1
 
