@@ -91,14 +91,15 @@ def main():
             found.add(tile)
         tiles |= found
         violations = check.get("figures", {}).get("drc_violations", {}).get("value", "no figure of")
-        rows.append((run.name, len(windows), len(found), check["status"], violations))
+        rows.append((run.name, len(windows), len(found), len(tiles), check["status"], violations))
         if check["status"] != "pass":
             failed = True
 
-    for name, windows, distinct, status, violations in rows:
-        print(f"{name}: {windows} windows ({distinct} distinct), drc {status}, {violations} violations")
+    total = grid[0] * grid[1] if grid else 0
+    for name, windows, distinct, covered, status, violations in rows:
+        print(f"{name}: {windows} windows ({distinct} distinct), drc {status}, {violations} violations, "
+              f"{covered} of {total} covered so far ({100.0 * covered / total:.1f}%)")
     if grid:
-        total = grid[0] * grid[1]
         print(f"together: {len(tiles)} of the die's {total} windows ({100.0 * len(tiles) / total:.1f}%)")
     return 1 if failed else 0
 
