@@ -903,5 +903,10 @@ On the derivative's first layout with a 10 ps margin, detailed routing and extra
 The derivative therefore repairs hold with 10 ps before routing, and after detailed routing it extracts the layout and gives more buffers only to the ends under 12 ps, which are then placed and routed alone (``flow/route_hold.tcl``).
 ``make hold-report`` lists the hold cells by unit and by cause beside ``occ``'s, and the ends that lost most between global route and the finished layout.
 
+This routed repair, with its 12 ps target on the extracted layout and the ends listed before and after, is the method for every new layout from release 1.3 on.
+The six released levels keep the 20 ps blanket margin, because their layouts are frozen.
+The metal revisions are metal-only changes of the released bases, whose spare cells, placement and base layers must not move, and the tie-break ECOs were reproduced byte for byte on those bases, so a rebuild with another hold method would give new masks for every layer and a new layout to sign off for each of the six.
+Their hold at FF already meets the 10 ps that the method aims to keep, from 11.8 to 15.3 ps in release 1.2.
+
 Setup repair keeps 40 ps in hand and placement repair 20 ps, as in the 1.2 GHz grade.
 With the released 10 ps the worst path was a lane's cost adder, a ripple chain of twelve RVT full adders with short wires, at +68 ps in sign-off, below the +75 to +100 ps that the tie-break decode and a first synthesis 52 ps short at two lanes led us to expect.
