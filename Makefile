@@ -225,13 +225,27 @@ signoff:
 	grep -h -E '^SIGNOFF' build/signoff/make_*.log || true; \
 	exit $$status
 
+# RELEASE RUNS
+# The release bars on the layouts that the last make signoff judged, each in a
+# folder of its own so that the recorded runs stay for the hand-off.
+RELEASE_CONFIGS ?= $(foreach run,$(SIGNOFF_RUNS_LIST),$(word 2,$(subst :, ,$(run))))
+
+signoff-release:
+	status=0; \
+	for config in $(RELEASE_CONFIGS); do \
+		signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) --release --out build/signoff/release_$$config \
+			> build/signoff/release_$$config.log 2>&1 || status=1; \
+		tail -n 1 build/signoff/release_$$config.log; \
+	done; \
+	exit $$status
+
 test:
 	python3 scripts/run_tests.py
 
 .PHONY: all FORCE floorplan pdn place-ci place picture check-floorplan signoff-function \
 	signoff-early test
 
-.PHONY: cts route final views picture-final spare-report signoff signoff-build signoff-one drc-seeds
+.PHONY: cts route final views picture-final spare-report signoff signoff-build signoff-one signoff-release drc-seeds
 include eco/eco.mk
 include eco/metal.mk
 include flow/derivative.mk
