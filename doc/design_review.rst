@@ -7,7 +7,7 @@ They worked concrete cases through the design and reported only faults they coul
 Rows R1 to R8 come from the review of the first plan, and rows S1 to S5 from the review of the revised plan.
 Those two reviews worked only from the requirements and the plan.
 S1 replaces the fix first chosen for R6, and S2 the one for R8, and the table gives the design as it now stands.
-The third review covered the 1.2 GHz speed grade, and its rows G1 to G5 follow in a table of their own, as do the rows of the later reviews of the spare cells (M1 to M5) and of the two-lane derivative (D1 and D2).
+The third review covered the 1.2 GHz speed grade, and its rows G1 to G5 follow in a table of their own, as do the rows of the later reviews of the spare cells (M1 to M5), of the two-lane derivative's plan (D1 and D2) and of its first full pass (F1 to F4).
 
 Test references name the testbench runs (``+test=...``), the unit benches in ``tests/unit/``, the model tests in ``tests/test_model.py`` and the run records in ``runs/``.
 
@@ -193,3 +193,39 @@ It also corrected two estimates of the plan: the outline is about 29,000 um2, be
      - The released pin order exists only in the 1.2 GHz grade's pin file, whose east pins stand at x = 132.5 um and south pins up to x = 130.3 um, outside a die about 120 um wide. Spread along the whole edges instead, most pins would stand behind the edge macros (84% of the west edge, 90% of the east).
      - The derivative is not drop-in. Its pins are placed as the released base's are, by the pin placer in edge regions clear of the edge macros, with ``clk_core`` at the south-west corner.
      - The floorplan check's pin sides on ``occ_l2`` and the own outline and pin check; sign-off's routing checks with every pin inside the die
+
+Derivative's first pass
+-----------------------
+
+The review of the derivative's first full pass read its run records, the bench and the hand-off rules, and found the four gaps below.
+None of them is a fault of the design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - F1
+     - Medium
+     - Mutants 8 and 25 add cost-bank reads by lane 0 and change no port. The rules that they break, no bank read and written in one cycle nor written by both channels, are held only by the cost-bank wrapper's assertion, and the sign-off's mutant runs leave assertions out.
+     - The specification now states the order that a bank's own port shows (section Cost banks of the interface document): a bank is loaded in address order, and after a read its next write is at address 0. The SRAM model checks it on its ports with an ordinary error in every simulation, from the 256th clock edge on. Only the scan-shift simulation, which never resets the block, turns it off.
+     - The unit bench ``bank_order`` (four rule-breaking sequences fail, the legal one passes, CI step); sign-off's mutant check at both lane counts, 30 of 30 and 20 of 20 with mutants 8 and 25 caught (run record ``runs/mutants_l2.rst``); every bench, gate-level and mutant run of the seven levels in the release run
+   * - F2
+     - Low
+     - The derivative's DRC covered 138 of its 325 windows (42.5%) in five draws.
+     - Further seeds on the release build, with the coverage printed after each.
+     - ``make drc-seeds LEVEL=occ_l2`` on the release build (run record ``runs/release_1_3.rst``)
+   * - F3
+     - Medium
+     - The own checks (scan shift, four-state reset, insertion and skew, SLVT share, outline and pins, spares) were not tied to the handed files, so a layout changed after its checks could still be handed over.
+     - Each own check records the SHA-256 of every file it read, and fails if one changes while it runs. The spare report names the database it read. ``make handoff`` copies the DEF too and refuses a level whose handed GDS, DEF, netlist or SPEF differs from what sign-off judged or an own check read, whose own checks did not all pass, or whose views come from another database than the spare report's.
+     - ``tests/test_handoff_inputs.py`` (eight refused cases and one that passes); the refusal of ``occ_l2`` with its DEF edited after its checks, and the hand-off of all seven levels (run record ``runs/release_1_3.rst``)
+   * - F4
+     - Low
+     - The derivative repairs hold after routing on the extracted layout, and the released levels with a blanket margin, with no written reason for the difference.
+     - The routed hold repair (12 ps target, ends listed before and after) is the method for every new layout. The released levels keep their frozen layouts and their 20 ps margin (plan, section Two-lane derivative, Closure).
+     - ``make hold-report LEVEL=occ_l2``; the released levels' sign-off rows unchanged in the release run

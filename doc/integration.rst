@@ -211,31 +211,41 @@ Two-lane derivative
 ===================
 
 ``occ_l2`` is a separate product, the block at two lanes with the tie-break rule and STATUS.TILE_DROPPED built in, for a chip that needs a quarter of the flagship's block rate.
-It is not a drop-in replacement: its die is 120.69 x 241.38 um (29,132 um2), 2:1 like the released block's, and its pins sit on the same edges in regions of their own.
-Ports, registers, resets, modes, clocks, scan ports and the eight chains are those of the released block, and the port budgets are the same.
-INFO reads 0x302, two lanes and feature bits 3, so software finds both CONTROL.TIE_PREVIOUS and STATUS.TILE_DROPPED, and TIE_PREVIOUS resets to 0.
-A 4-pass tile takes 2,062 cycles, about twice the four-lane figure.
+It is released from release 1.3 on and handed over in ``build/handoff/occ_l2/`` like the other levels.
+
+It is not a drop-in replacement for the 1.0 GHz block.
+Its die is 120.69 x 241.38 um (29,132 um2), 2:1 like the released block's 132.57 x 265.14 um, and its pins sit on the same edges but in regions of their own, placed for the smaller die.
+A floorplan made for ``occ`` therefore needs a new outline, new pin positions and new channels for ``occ_l2``.
+
+Ports, registers, resets, modes, clocks, scan ports and the eight chains are those of the released block, and so are the port budgets and the 1.0 GHz core clock.
+INFO reads 0x302, LANES 2 in [3:0] and feature bits 3 in [11:8], so software finds both CONTROL.TIE_PREVIOUS (bit 8) and STATUS.TILE_DROPPED (bit 9).
+TIE_PREVIOUS resets to 0, so the block relaxes as the base does until software sets it.
+A 4-pass tile takes 2,062 cycles, about twice the four-lane figure, within the 2,200 cycles that the specification allows at two lanes.
 
 =================  ===============================  =====  ==========================================
 Edge               Ports                            Pins   Span from the die's south-west corner
 =================  ===============================  =====  ==========================================
-West               ``s_axis_*``                     132    7.2 to 38.5 um, on M4
-East               ``m_axis_*``                     68     15.1 to 25.1 um, on M4
-South              ``reg_*``, ``clk_reg``, resets,  96     7.2 to 118.4 um, on M5
+West               ``s_axis_*``                     132    y = 7.2 to 38.5 um, on M4
+East               ``m_axis_*``                     68     y = 15.1 to 25.1 um, on M4
+South              ``reg_*``, ``clk_reg``, resets,  96     x = 7.2 to 118.4 um, on M5
                    ``scan_*``
 South-west corner  ``clk_core``                     1      x = 3.2 um, on M5
 =================  ===============================  =====  ==========================================
 
 The supply pins are the M9 straps over the die, as on the released block.
-The derivative passed sign-off on its first full layout, and ``make handoff`` writes its folder, ``build/handoff/occ_l2/``, under the rule of section Hand-off.
-It is not released, because its die is not yet a goal of its locked limits.
+Hold is repaired after routing on the extracted layout, where an end is under 12 ps at FF, instead of with the released 20 ps margin everywhere, so the derivative has 1,472 hold cells against the base's 3,631.
+Its FF hold slack in sign-off is at least 10 ps, as on every released level.
 
 Hand-off
 ========
 
-Each revision is handed over as one folder, ``build/handoff/occ/`` for the base, ``build/handoff/occ_eco/`` for the ECO and ``build/handoff/occ_metal/`` and ``build/handoff/occ_eco_metal/`` for the metal revisions, which ``make handoff`` assembles.
+Each level is handed over as one folder in ``build/handoff/``, named after the level (``occ``, ``occ_eco``, ``occ_metal``, ``occ_eco_metal``, ``occ_1200``, ``occ_eco_1200`` and ``occ_l2``), which ``make handoff`` assembles.
 The cell is called ``occ`` in each, and a MANIFEST lists every file with its SHA-256.
-A folder is written only when the revision's last sign-off run passed and recorded the same SHA-256 for the GDS and DEF as the files at hand, so the views and reports belong to the layout that sign-off judged.
+
+A folder is written only when the level's last sign-off run passed and every own check passed, and when the handed GDS, DEF, netlist and SPEF are byte for byte the files that they read.
+Each own check records the SHA-256 of every file it reads and fails if one changes while it runs, and the spare report names the SHA-256 of the routed database that it read.
+The hand-off compares the handed GDS and DEF with the sums in the sign-off report, the handed DEF, netlist and SPEF with the sums that the own checks recorded, every file an own check read with its present content, and, on a base level, the database of the spare report with the one that the views were written from.
+Any difference refuses the level and removes its folder, and ``reports/inputs.txt`` gives the result.
 
 .. list-table::
    :header-rows: 1
@@ -247,6 +257,9 @@ A folder is written only when the revision's last sign-off run passed and record
    * - ``occ.gds``
      - The routed block with the cells' layouts merged in
      - Sign-off (DRC, LVS, routing, supply grid and IR drop on this GDS and its DEF)
+   * - ``occ.def``
+     - The routed layout that the GDS was streamed from
+     - Sign-off, and the own outline and pin check
    * - ``occ.lef``
      - Abstract with the pins, and every layer in use blocked over the die
      - Not checked itself. It is written from the database whose DEF sign-off judged, and the own outline script checks the pins on that DEF
@@ -255,10 +268,10 @@ A folder is written only when the revision's last sign-off run passed and record
      - Not checked
    * - ``occ.v``
      - Routed netlist, fill and tap cells included
-     - Not checked itself. Sign-off's equivalence checks prove the netlist that it takes from the same layout
+     - The own scan shift, reset and SLVT checks and the own clock script simulate or read this file. Sign-off's equivalence checks prove the netlist that it takes from the same layout
    * - ``occ.spef``
      - Parasitics extracted at the end of the layout flow
-     - Not checked. Sign-off extracts its own
+     - The own clock script times the tree with it. Sign-off extracts its own
    * - ``occ_func.sdc``, ``occ_shift.sdc``
      - The constraints of each mode as the timer holds them, in plain SDC
      - The hand-off target, as described below. Sign-off times the committed constraints that they are written from
@@ -274,6 +287,12 @@ A folder is written only when the revision's last sign-off run passed and record
    * - ``reports/scan_chains.rpt``
      - The chains as the layout stitched them
      - The own scan shift simulation, which shifts through the chains that it lists
+   * - ``reports/own_checks.txt``, ``reports/spares.rpt``
+     - The own checks' results with the SHA-256 of each file that they read, and on a base level the spare clusters, their distances and each spare flop's branch and chain
+     - The own checks
+   * - ``reports/inputs.txt``
+     - The comparison of the handed files with those that sign-off and the own checks read
+     - The hand-off target
 
 The timing models are written one corner a session, because with both corners loaded the fast model would take the slow clock-to-output and hide hold misses at the top.
 They come from the functional constraints without the ``set_driving_cell`` lines, since the model would count the clock port's driving cell into every arc.
@@ -291,8 +310,8 @@ The hand-off target fails if an SDC sources another file, if ``occ_func.sdc`` do
 What was not checked
 --------------------
 
-* The timing models, the LEF, the netlist and the SPEF are not compared with the signed-off layout by any check, as the table shows.
+* The timing models and the LEF are not compared with the signed-off layout by any check, as the table shows. The netlist and SPEF are the files that the own checks read, but no check compares them with sign-off's own extraction.
 * There is no model at TT and none of shift mode.
 * The SRAMs have typical timing views only. They carry a 10% derate at every corner, so slack on paths through them is an estimate, and their power, and with it the IR drop, is an estimate too.
 * IR drop is static and assumes ideal supplies at the block's M9 pins, so the SoC's own 0.5% must be shown at the top.
-* The own checks (scan shift, reset simulation, clock insertion and skew over every sink, SLVT share, outline and pins) run on the same layout folders, but their results are not tied to the handed GDS by a checksum.
+* The own checks read the DEF, netlist and SPEF, not the GDS. The GDS is tied to the DEF by sign-off, which judges both.
