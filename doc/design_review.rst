@@ -217,13 +217,13 @@ None of them is a fault of the design.
    * - F2
      - Low
      - The derivative's DRC covered 138 of its 325 windows (42.5%) in five draws.
-     - Further seeds on the release build, with the coverage printed after each.
+     - Further seeds on the release build, with the coverage printed after each. Seeds 11 to 24 brought it to 173 of 325 windows (53.2%), all clean. The aim of 75% is not met, because the draws overlap and the last ten seeds added 1 to 6 windows each. It stays open.
      - ``make drc-seeds LEVEL=occ_l2`` on the release build (run record ``runs/release_1_3.rst``)
    * - F3
      - Medium
      - The own checks (scan shift, four-state reset, insertion and skew, SLVT share, outline and pins, spares) were not tied to the handed files, so a layout changed after its checks could still be handed over.
      - Each own check records the SHA-256 of every file it read, and fails if one changes while it runs. The spare report names the database it read. ``make handoff`` copies the DEF too and refuses a level whose handed GDS, DEF, netlist or SPEF differs from what sign-off judged or an own check read, whose own checks did not all pass, or whose views come from another database than the spare report's.
-     - ``tests/test_handoff_inputs.py`` (eight refused cases and one that passes); the refusal of ``occ_l2`` with its DEF edited after its checks, and the hand-off of all seven levels (run record ``runs/release_1_3.rst``)
+     - ``tests/test_handoff_inputs.py`` (eight refused cases and one that passes); the refusal of ``occ_l2`` with its DEF edited after its checks, and the hand-off of all seven levels on the release build (run record ``runs/release_1_3.rst``)
    * - F4
      - Low
      - The derivative repairs hold after routing on the extracted layout, and the released levels with a blanket margin, with no written reason for the difference.

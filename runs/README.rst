@@ -328,9 +328,18 @@ Overflow is global-route overflow and DRC the router's markers.
      - 0
      - -
      - -
+   * - Clean checkout of f8d5c32, all seven levels
+     - `release_1_3.rst <release_1_3.rst>`_
+     - sign-off and release sign-off (SIGNOFF PASS, own checks pass, hand-off)
+     - +123.9, +102.6, +123.7, +102.5, +11.6, +10.7, +93.5
+     - 0
+     - +15.3, +11.8, +15.3, +11.8, +13.7, +14.8, +11.8
+     - 0
+     - 0
+     - 5,187 (``occ_l2``)
+     - 53.5 (``occ_l2``)
 
-``signoff.csv`` holds the figures of the clean run of commit d26468d for all seven levels, written by ``signoff run --record``, and the sign-off command compares later runs with it. Its rows for the six released levels are identical to those of the release 1.2 run (commit ee050a6).
-``layout.png`` and ``layout_1200.png`` are the routed bases of the ee050a6 run with their spare cells marked in blue, ``layout_eco.png`` and ``layout_eco_1200.png`` the tie-break ECOs with their new cells circled in red, and ``layout_metal.png`` and ``layout_eco_metal.png`` the metal revisions with the spares that they use circled in red and their rewired nets in yellow.
-``layout_l2.png`` is the two-lane derivative of the d26468d run with its spare cells in blue.
+``signoff.csv`` holds the figures of the clean run of commit f8d5c32 for all seven levels, written by ``signoff run --record``, and the sign-off command compares later runs with it. It is identical to the file of the d26468d run, whose rows for the six released levels are those of the release 1.2 run (commit ee050a6).
+``layout.png`` and ``layout_1200.png`` are the routed bases with their spare cells marked in blue, ``layout_eco.png`` and ``layout_eco_1200.png`` the tie-break ECOs with their new cells circled in red, ``layout_metal.png`` and ``layout_eco_metal.png`` the metal revisions with the spares that they use circled in red and their rewired nets in yellow, and ``layout_l2.png`` the two-lane derivative with its spare cells in blue, all from the f8d5c32 run.
 They are drawn by ``make picture-final``, ``make eco-picture`` and ``make occ_metal-picture occ_eco_metal-picture`` and reduced by ``make runs-pictures``.
-``signoff/`` holds excerpts of the ee050a6 run for the six released levels and of the d26468d run for ``occ_l2``, written by ``make excerpts``.
+``signoff/`` holds excerpts of the f8d5c32 run for all seven levels, written by ``make excerpts``.
