@@ -5,7 +5,7 @@ Cerveteri-OCC specification
 Cerveteri-OCC is the occlusion classifier of an 8K frame-rate converter.
 For every 4x4 block of a frame it decides whether the block is visible in both frames, covered, uncovered or unreliable (labels 0 to 3).
 The motion estimator supplies four 10-bit match errors and a forward and a backward motion vector per block.
-We turn the vector differences between neighbours into edge weights, relax the labels of a tile of 64 by 16 blocks with a few raster-order passes, and stream the final labels to the interpolator.
+The block turns the vector differences between neighbours into edge weights, relaxes the labels of a tile of 64 by 16 blocks with a few raster-order passes, and streams the final labels to the interpolator.
 
 The block is one flat ASAP7 design with one functional clock of 1.0 GHz, eleven SRAMs and about 49,000 cells (48,915 at synthesis).
 Ports, beat formats, registers and the outcome of requests that meet on one resource are given in *Cerveteri-OCC ports and registers*.
@@ -176,7 +176,7 @@ The recurrence
 
 Each new label must reach the next block in its lane and the block below in the next lane on the following cycle.
 Without that a pass no longer follows the sequential sweep, so the update cannot be pipelined through the labels.
-Only a small selection depends on those two fresh labels, and we precompute everything else.
+Only a small selection depends on those two fresh labels, and everything else is precomputed.
 
 * Four cycles or more ahead, each lane forms the partial cost of each label from the data terms and the old right and down labels.
 * It adds the up and left terms for all 16 combinations of up and left label, and takes the 16 argmins.
@@ -426,12 +426,12 @@ The die and core are frozen as numbers in the floorplan settings, so that a new 
 The floorplan prints the starting utilization of the netlist that it reads, and the outline checks hold it within 0.5 point of 52% and the die to exactly 2:1.
 The die stands taller than wide because the 2048x39 is 166.6 um tall.
 The fakerams have all signal pins on their left edge in M4, and their supply stripes run horizontally in M4.
-Rotating them would turn those stripes parallel to our M5 straps, so the macros are not rotated, and we use R0 and MY to face their pins west or east.
+Rotating them would turn those stripes parallel to the block's M5 straps, so the macros are not rotated, and R0 and MY are used to face their pins west or east.
 
 Placement
 ---------
 
-We place from the data flow:
+The floorplan follows the data flow:
 
 * West: the 2048x39 flush with the core edge in the upper part, in MY so that its pins face east.
   The ``s_axis_*`` pins sit on the west edge below it, with the ingest logic and the previous-row store beside them.
@@ -509,7 +509,7 @@ The path from the pin to the farthest leaf is about 390 um (129 + 259 um of core
 The tree is built from LVT buffers because RVT would miss the insertion limit, and LVT leaves about 55 ps of margin.
 The limits apply at all corners, and the slow corner binds insertion.
 The SRAM clock pins hang on the register tree rather than on a separate macro tree, so that the banks' read data and the registers that take it share one arrival.
-Skew counts most on the lane-to-lane recurrence, a short path with little hold margin, so we keep the four lanes under neighbouring branches of the tree.
+Skew counts most on the lane-to-lane recurrence, a short path with little hold margin, so the four lanes are kept under neighbouring branches of the tree.
 Insertion and skew are measured at each corner by a project script after the tree is built.
 
 Power and IR drop
@@ -545,7 +545,7 @@ The macros are reached by M5 straps over their M4 supply stripes.
      - About 128 mA at 0.7 V
 
 The specification allows a static drop of 3% per rail, and the drops of the block and the level above add.
-We share it as follows.
+It is shared as follows.
 
 .. list-table::
    :header-rows: 1
@@ -631,7 +631,7 @@ Closing timing
 The shorter period takes 167 ps from every path.
 The release's worst base path, the ingest's initial-label argmin (18 cells from one beat's data terms to ``stage1_label``), had +110 ps and drops to about -57 ps.
 The ingest's vector-distance cone read +76 ps before the outline was fixed (about -91 ps), and the ECO's worst path had +100 ps (about -66 ps).
-We name each failing cone (ingest argmin, vector distance and curve, bank read, recurrence, ECO decode) in the run record and close them in this order:
+Each failing cone (ingest argmin, vector distance and curve, bank read, recurrence, ECO decode) is named in the run record, and the cones are closed in this order:
 
 * Synthesis and repair aim at 0.833 ns with LVT first and SLVT only where a path still needs it.
   Synthesis of the release maps 95% of cells to RVT and the layout holds 2.5% SLVT, and the argmin cone's 13 RVT cells carry about 525 ps, of which LVT saves about a fifth (about 105 ps against the 57 ps missing).
@@ -673,7 +673,7 @@ Total                                   89.9          108.2
 ======================================  ============  ================
 
 The 1.2 GHz figures come from the sign-off of commit 744bdac and are estimates, because the SRAMs have typical views only.
-The logic power rises by about a fifth with the clock, and extra SLVT cells add leakage, so we report both at each grade (README, targets table).
+The logic power rises by about a fifth with the clock, and extra SLVT cells add leakage, so both are reported at each grade (README, targets table).
 
 The SoC's drop comes from the block's current through the SoC grid and bumps.
 Its 0.5% was set at about 128 mA and grows to about 0.6% at about 154 mA (estimate), so the block's share at 1.2 GHz is 2.4% per rail.
@@ -714,7 +714,7 @@ Spare cells and the metal-only change
 =====================================
 
 Both bases carry spare cells, so that a change found after the base-layer masks are made needs new metal masks only.
-We show that they serve with one metal-only change, TILE_DROPPED, on both shipping revisions of the 1.0 GHz grade.
+One metal-only change, TILE_DROPPED, on both shipping revisions of the 1.0 GHz grade shows that they serve.
 
 Spare mix and placement
 -----------------------
@@ -909,4 +909,4 @@ The metal revisions are metal-only changes of the released bases, whose spare ce
 Their hold at FF already meets the 10 ps that the method aims to keep, from 11.8 to 15.3 ps in release 1.2.
 
 Setup repair keeps 40 ps in hand and placement repair 20 ps, as in the 1.2 GHz grade.
-With the released 10 ps the worst path was a lane's cost adder, a ripple chain of twelve RVT full adders with short wires, at +68 ps in sign-off, below the +75 to +100 ps that the tie-break decode and a first synthesis 52 ps short at two lanes led us to expect.
+With the released 10 ps the worst path was a lane's cost adder, a ripple chain of twelve RVT full adders with short wires, at +68 ps in sign-off, below the +75 to +100 ps expected from the tie-break decode and a first synthesis 52 ps short at two lanes.

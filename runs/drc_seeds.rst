@@ -2,7 +2,7 @@ DRC at further seeds
 ====================
 
 The sign-off's DRC check runs the flow's KLayout deck on a drawn fifth of the die's 10 um windows, 76 of 378, and the draw favours windows that hold more wires.
-For each revision we ran the check at four further seeds, each in its own output folder (``make drc-seeds``, seeds 11 to 14, five jobs each, two runs side by side), and counted with ``scripts/drc_windows.py`` how many windows the default run and the four others covered together.
+For each revision the check was run at four further seeds, each in its own output folder (``make drc-seeds``, seeds 11 to 14, five jobs each, two runs side by side), and ``scripts/drc_windows.py`` counted how many windows the default run and the four others covered together.
 The layouts were those of commit 7ad1f38; the GDS files checked equal the clean checkout's in every record but the date stamps.
 
 .. list-table::
@@ -35,5 +35,5 @@ The layouts were those of commit 7ad1f38; the GDS files checked equal the clean 
 
 Each run took 11 to 13 minutes.
 The window count places each checked window on the die's grid by the drawing in its file, and every window of the ten runs found a place of its own.
-Since the draw favours windows with more wires, the windows that no run drew are the ones with fewer wires, but we did not list which they are.
+Since the draw favours windows with more wires, the windows that no run drew are the ones with fewer wires, but they were not listed.
 The router reported no violation on the whole die in either revision, and the deck's own run over every window was not made.

@@ -56,7 +56,7 @@ The script now works in two steps after the new cells are placed.
 
 - Clock leaves. No leaf may grow past the largest fanout that the base tree built (57 sinks).
   A new flop takes the least loaded leaf of its branch whose buffer lies within 12 µm, else the leaf whose buffer is nearest.
-  We first judged a leaf by its nearest sink and then by the growth of the box around its buffer and sinks.
+  A leaf was first judged by its nearest sink and then by the growth of the box around its buffer and sinks.
   Both let a flop join a leaf that stretches 50 µm from its buffer, and the slew at that far flop rose to 46.0 ps, so the buffer's distance decides.
 - Chains. The core chains must end within one flop of each other, so each chain has a share of the 59 new flops.
   A new flop goes just ahead of an old flop whose predecessor in the chain sits on the new flop's clock branch.
@@ -106,7 +106,7 @@ With SDFHx1 flops throughout, the layout routed clean, but the finish stage repo
     regs.tie_previous$_DFFE_PP_/QN        320.00  348.66  -28.66 (VIOLATED)
 
 Each slot 0 flop drives the 16 root gates of its lane, and the CONTROL flop drives a net that runs from the register block to all four lanes.
-We made those nine flops SDFHx4, which removed every miss without adding a cell.
+Those nine flops were made SDFHx4, which removed every miss without adding a cell.
 
 Sign-off
 --------

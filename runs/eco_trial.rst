@@ -1,7 +1,7 @@
 Trial of the tie-break ECO
 ==========================
 
-We tried the tie-break ECO on the base design before netlist freeze, to check its function and to count the cells that it adds against the limit of 500 cells added or moved.
+The tie-break ECO was tried on the base design before netlist freeze, to check its function and to count the cells that it adds against the limit of 500 cells added or moved.
 The base was the committed RTL at 4df5b43 with LANES = 4.
 The RTL change is ``eco/tie_previous.patch`` and the bench changes are ``eco/tie_previous_tests.patch``, both applied with ``patch -p1`` to an exported copy of the repository.
 
@@ -26,12 +26,12 @@ The argmin trees drive the carry-in of the kept ``occ_compare_select`` nodes:
 
 The specification (section Compare and select) expected the block's own old label at a fixed tap of the row register.
 That tap exists only in the cycle of the bank request (slot 8), seven cycles before the first argmin level and eight before the root.
-We therefore carry the label on below the bottom slot of the row register, in the same slot order, so slot 1 meets the first level and slot 0 the root.
+The label is therefore carried on below the bottom slot of the row register, in the same slot order, so slot 1 meets the first level and slot 0 the root.
 Lane 0 needs 8 stages and the other lanes 7, because they already hold slot 7 as the down tap.
 The line is loaded with label 0 while the enable is clear, and label 0 sets no carry-in, so the base behaviour needs no further gating.
 Decoding the preferences before the line saves nothing, because the first level and the root together still need both label bits at every stage.
 
-We checked the carry-in rule against ``choose_label`` of the Python model on 7,048 cost sets (every old label, both enable values, all costs from 0 to 4 and the extremes 0, 1, 8190, 8191).
+The carry-in rule was checked against ``choose_label`` of the Python model on 7,048 cost sets (every old label, both enable values, all costs from 0 to 4 and the extremes 0, 1, 8190, 8191).
 No set differs, and review case R8 (costs {5, 9, 5, 8}) gives 0 for old label 3 and 2 for old label 2.
 
 Benches
@@ -74,7 +74,7 @@ Every relaxation run at LANES = 4 ends with these lines::
     37 tiles checked
     BENCH PASS
 
-We ran two RTL mutants to see that the bench catches the faults that matter.
+Two RTL mutants were run to see that the bench catches the faults that matter.
 A root that prefers the pair holding the old label (the R8 fault) gives wrong labels in the second tile, and a first level fed from slot 2 gives wrong labels in the first.
 
 The top-level testbench in the working tree (not yet committed) runs the model's ``eco_ties`` case in its ``directed`` test when INFO reads revision 1.
@@ -88,7 +88,7 @@ So that step, not the ECO, fails the run, and the ECO passes only the parts of t
 Cell count
 ----------
 
-We synthesized both copies with the flow's synthesis script at the SS corner, with 4 threads, in separate folders under ``build/eco_trial/``.
+The flow's synthesis script synthesized both copies at the SS corner, with 4 threads, in separate folders under ``build/eco_trial/``.
 A fresh synthesis of the ECO text does not show what the ECO costs:
 
 .. list-table::
@@ -116,7 +116,7 @@ Changing INFO's revision bit alone moves 6,443 cells in the same way, so a fresh
 The kept node is also rebuilt for every one of its 192 places once its carry-in is no longer constant.
 The ECO must therefore be applied to the frozen netlist and never by synthesizing again.
 
-We then made the ECO as an edit of the base netlist.
+The ECO was then made as an edit of the base netlist.
 The kept nodes are left exactly as they are, since the base node already has a real carry-in pin that feeds a majority gate.
 The edit adds the CONTROL flop, its write and read logic, the delay lines and the preference gates, and reconnects 192 carry-in pins and the D pins of ``read_hold[0]`` and ``read_hold[8]``.
 The equivalence checker proved the edited netlist equal to the patched RTL, with ``scan_en`` held at 0.
@@ -188,7 +188,7 @@ The carry-in enters at the bottom of the node's carry chain, so every node path 
 What the count leaves out
 -------------------------
 
-- Buffers that the repair adds on the high-fanout nets (the two slot 0 bits and the two first-level decodes of each lane, and the enable with about 10 loads). We expect about 20 to 30.
+- Buffers that the repair adds on the high-fanout nets (the two slot 0 bits and the two first-level decodes of each lane, and the enable with about 10 loads). About 20 to 30 are expected.
 - Cells moved by legalization around the new cells, which only a placement of the ECO on the frozen database shows.
 - Hold buffers on the delay line, which has the same flop-inverter-flop shape as the row register.
 - The scan swap of the 59 new flops (one for one, so no count change) and their stitching into existing chains. The CONTROL flop was connected to the clock net of ``commit_pending``, and its clock leaf and chain are not yet chosen.

@@ -29,7 +29,7 @@ Their routing is then spliced into the patched DEF, and the finish stage checks 
 The router still joins a new branch to a changed net's own wire where that wire runs higher up.
 On ``occ_metal`` one branch meets an ingest register's output on M5 by one V4 via, and sign-off counts the via's M5 enclosure, so M5 is not in that level's frozen layers.
 On ``occ_eco_metal`` a branch meets the tie-break's core reset term on M6 by a via stack.
-We tried two ways of keeping those joins low, and both failed:
+Two ways of keeping those joins low were tried, and both failed:
 
 - Holding a changed net's own old wires as its special wiring: the router took them as blockages and found no access to five of the old pins (DRT-0073).
 - A blockage of V4 over the die: the held nets' own V4 vias stood in it, and 22,282 markers were left.

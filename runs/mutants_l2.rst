@@ -3,11 +3,11 @@ Mutant survivors of the two-lane derivative
 
 ``occ_l2`` is the released RTL at ``LANES = 2`` with the tie-break and TILE_DROPPED changes designed in.
 Its sources are derived in ``build/occ_l2/source`` by ``make derivative-source LEVEL=occ_l2``.
-We ran the sign-off's bench, coverage and mutant checks on it (``--only bench,coverage,mutants``, six jobs) before and after a new bench check.
+The sign-off's bench, coverage and mutant checks were run on it (``--only bench,coverage,mutants``, six jobs) before and after a new bench check.
 
 Three mutants survived the first run.
 One of them makes the input stall where the specification does not allow it, and a new check of the flow-control rule now catches it.
-The other two add cost-bank reads whose data reach only decisions outside every pass, so no port shows them, and we give the reason cycle by cycle below.
+The other two add cost-bank reads whose data reach only decisions outside every pass, so no port shows them, and the reason is given cycle by cycle below.
 
 Figures
 -------
@@ -94,7 +94,7 @@ Both only add reads of cost banks that lane 0 reads.
 Mutant 8 enables bank 6 (buffer 1, rows 2, 6, 10 and 14) in every cycle.
 Mutant 25 makes lane 0 request a word at every position below 55, whether or not its group is real.
 
-We compared the port traces of the base and of each mutant over the twelve runs, from a start of zeros, of all ones (as the sign-off does) and of random values.
+The port traces of the base and of each mutant were compared over the twelve runs, from a start of zeros, of all ones (as the sign-off does) and of random values.
 The traces hold ``s_axis_tready``, ``m_axis_*`` and ``scan_out`` at every core edge and ``reg_ack`` and ``reg_rdata`` at every register edge, data while invalid included, 1,635,575 lines for each start.
 They are identical for both mutants in all 36 runs, and the bench passes.
 The same comparison shows mutant 105 in ``backpressure`` and both soak runs, so it does see a change where there is one.
@@ -139,7 +139,7 @@ Caught at the banks' ports
 --------------------------
 
 A bank's port passes one access per cycle, so the wrapper's rule against a read and a write in one cycle cannot be seen there.
-We wrote what the port does show into *Cerveteri-OCC ports and registers*, section Cost banks: a bank is loaded in address order, and after a read its next write is at address 0, because reads and loads of a bank never interleave.
+What the port does show was written into *Cerveteri-OCC ports and registers*, section Cost banks: a bank is loaded in address order, and after a read its next write is at address 0, because reads and loads of a bank never interleave.
 The SRAM model now checks this on its own ports and reports an ``$error``, so the check takes part in every simulation that uses the model, the mutant runs on the flattened netlist included.
 
 * Every write must be at address 0 or one above the bank's previous write.
@@ -214,9 +214,9 @@ What was not checked
 The reason for mutants 8 and 25 rests on the RTL and on the trace and lane comparisons above, which cover the twelve runs only.
 It was not proved by a tool.
 The trace comparisons ran in Verilator only.
-We did not run gate-level simulation or the rest of the sign-off with the new check.
+Gate-level simulation and the rest of the sign-off were not run with the new check.
 
 For the cost-bank order check, the rule at the port rests on the specification's statements and was not proved either.
-We ran it in the twelve runs at both lane counts, in the sign-off's gate-level simulation of ``occ_l2`` (24 of 24 items), in the unit benches and four-state top benches of the released sources, the ECO copy and the derivative, and in the own checks of ``occ_l2``.
+It was run in the twelve runs at both lane counts, in the sign-off's gate-level simulation of ``occ_l2`` (24 of 24 items), in the unit benches and four-state top benches of the released sources, the ECO copy and the derivative, and in the own checks of ``occ_l2``.
 Gate-level simulation and the own checks of the released levels were not rerun.
 A testbench that runs the block for more than 200 cycles before its first core reset has ended will see false errors.

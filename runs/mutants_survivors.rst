@@ -1,12 +1,12 @@
 Mutant survivors and the testbench
 ==================================
 
-We drew the sign-off's default mutant set and the sets of seeds 1 to 3 on the current RTL, and the default set once more on the ECO revision.
+The sign-off's default mutant set and the sets of seeds 1 to 3 were drawn on the current RTL, and the default set once more on the ECO revision.
 A draw follows the RTL's text, so the seed draws have moved since the previous record, and the numbers here are those of the folders below.
 Each run checked the benches, coverage and mutants only (``--only bench,coverage,mutants``, four jobs, six for the flag check).
 
 One survivor needed a better test, and the testbench now catches it.
-Three survivors change no output in any sequence that keeps the port rules, and we give the reason cycle by cycle below.
+Three survivors change no output in any sequence that keeps the port rules, and the reason is given cycle by cycle below.
 One survivor, the output's clock-gate fix, changes outputs after a reset only in cycles where ``m_axis_tvalid`` is low.
 The specification now fixes the output flags in those cycles, and a check of that rule catches it.
 
@@ -106,7 +106,7 @@ It is caught in the default draw and in the ECO revision, both by ``test=reset_m
 No output change
 ----------------
 
-For each of these we also compared the port traces of the base and of the mutant over all twelve runs, the streams at every core cycle and the register port at every ``clk_reg`` cycle.
+For each of these the port traces of the base and of the mutant were also compared over all twelve runs, the streams at every core cycle and the register port at every ``clk_reg`` cycle.
 They are identical, data while invalid included.
 The same comparison shows differences for mutants 12 and 93, so it does see a change where there is one.
 
@@ -221,4 +221,4 @@ What was not checked
 --------------------
 
 The reasons above rest on the RTL and the specification's reset rules. They were not proved by a tool, and the sign-off's own proof gave up on each of them within its time.
-We did not run gate-level simulation or the rest of the sign-off with the new tests.
+Gate-level simulation and the rest of the sign-off were not run with the new tests.

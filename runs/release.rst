@@ -1,7 +1,7 @@
 Release runs of both revisions
 ==============================
 
-On the clean-checkout build of commit 7ad1f38 (``runs/signoff_clean.rst``) we ran ``signoff run --release`` for each revision, one after the other, at 8 jobs and each with its own output folder.
+On the clean-checkout build of commit 7ad1f38 (``runs/signoff_clean.rst``), ``signoff run --release`` was run for each revision, one after the other, at 8 jobs and each with its own output folder.
 The release bars admit nothing open, and nothing stood in ``signoff/pending`` or ``tb/pending``.
 The runs compared their figures with ``runs/signoff.csv`` of the same build, and the record check passed in both.
 

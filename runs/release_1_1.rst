@@ -2,7 +2,7 @@ Release 1.1
 ===========
 
 Release 1.1 adds the 1.2 GHz grade (``occ_1200`` and ``occ_eco_1200``) beside the released 1.0 GHz levels (``occ`` and ``occ_eco``).
-We cloned commit 744bdac into an empty folder beside the lock, with an empty build folder, and ran ``make signoff RECORD=1 SIGNOFF_JOBS=12``.
+A clone of commit 744bdac in an empty folder beside the lock, with an empty build folder, was built and signed off by ``make signoff RECORD=1 SIGNOFF_JOBS=12``.
 Both grades were routed side by side (8 and 7 layout threads), and the four sign-off runs then took turns at 12 jobs while the ECOs and the own checks ran beside them.
 It took 38 minutes 12 seconds of wall time.
 ``runs/signoff.csv``, the excerpts in ``runs/signoff/`` and the pictures come from this run.
@@ -37,7 +37,7 @@ It took 38 minutes 12 seconds of wall time.
     slvt_share  PASS 3.9% of 53871 cells (limit 28%)
     outline     PASS die 132.57 x 265.14 um (35149.6 um2), core 128.25 x 260.82 um, margins 2.16 um, utilization 52.17%, pins on their sides
 
-On the same build we then ran ``signoff run --release`` for each level, two at a time at 7 jobs each, and ``make handoff``.
+On the same build, ``signoff run --release`` was then run for each level, two at a time at 7 jobs each, and so was ``make handoff``.
 
 ::
 

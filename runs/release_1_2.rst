@@ -2,7 +2,7 @@ Release 1.2
 ===========
 
 Release 1.2 adds spare cells to both bases, applies both tie-break ECOs again on them, and adds STATUS.TILE_DROPPED in metal only to both 1.0 GHz revisions (``occ_metal`` and ``occ_eco_metal``).
-We cloned commit ee050a6 into an empty folder beside the lock, with an empty build folder, and ran ``make signoff RECORD=1``.
+A clone of commit ee050a6 in an empty folder beside the lock, with an empty build folder, was built and signed off by ``make signoff RECORD=1``.
 Both grades were built side by side (8 and 7 layout threads), with their ECOs and metal revisions, in about 9 minutes, and the six sign-off runs then went one after another at 8 jobs, each followed by its own checks.
 It took 1 hour 48 minutes of wall time, part of it beside DRC runs at further seeds and the first release runs.
 ``runs/signoff.csv``, the excerpts in ``runs/signoff/`` and the pictures come from this run.
@@ -51,7 +51,7 @@ It took 1 hour 48 minutes of wall time, part of it beside DRC runs at further se
     slvt_share  PASS 1.9% of 54003 cells (limit 28%)
     outline     PASS die 132.57 x 265.14 um (35149.6 um2), core 128.25 x 260.82 um, margins 2.16 um, utilization 51.95%, pins on their sides
 
-On the same build we then ran ``signoff run --release`` for each level, one or two at a time at 4 to 7 jobs each, and ``make handoff``.
+On the same build, ``signoff run --release`` was then run for each level, one or two at a time at 4 to 7 jobs each, and so was ``make handoff``.
 
 ::
 
@@ -78,7 +78,7 @@ DRC at further seeds
 
 ``make drc-seeds`` now covers every level of a grade, at seeds 11 to 14.
 On the release build one DRC run at a seed takes about 10 minutes beside a sign-off run, so the 24 further runs did not fit beside the clean run and the release runs.
-We ran seed 11 for the two metal levels, whose wiring is new, with six jobs each:
+Seed 11 was run for the two metal levels, whose wiring is new, with six jobs each:
 
 ::
 

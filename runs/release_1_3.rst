@@ -3,7 +3,7 @@ Release 1.3
 
 Release 1.3 makes the two-lane derivative ``occ_l2`` a released level beside the six levels of release 1.2, on the die that its locked limits now hold as a goal (at most 29,200 um2).
 It also adds the cost-bank order check to the SRAM model, ties the own checks and the hand-off to the files that they read, and records the derivative's DRC at further seeds.
-We cloned commit f8d5c32 into an empty folder beside the lock, with an empty build folder, and ran ``make signoff RECORD=1``.
+A clone of commit f8d5c32 in an empty folder beside the lock, with an empty build folder, was built and signed off by ``make signoff RECORD=1``.
 The three layouts (``occ``, ``occ_1200``, ``occ_l2``) were built side by side with their ECOs and metal revisions, and the seven sign-off runs then went one after another at 8 jobs, each followed by its own checks.
 It took 2 hours 3 minutes of wall time, beside the derivative's DRC seeds, the first release runs and a CI trial.
 ``runs/signoff.csv``, the excerpts in ``runs/signoff/`` and the pictures come from this run.
@@ -44,7 +44,7 @@ The die goal is judged with the throughput goal:
 Release runs
 ------------
 
-On the same build we ran ``signoff run --release`` for each level, the commands of ``make signoff-release``, at 3 jobs while the clean run went on and at 7 after it.
+On the same build, ``signoff run --release`` was run for each level, the commands of ``make signoff-release``, at 3 jobs while the clean run went on and at 7 after it.
 
 ::
 
@@ -75,7 +75,7 @@ Hand-off
     handoff: occ_l2: the handed GDS, DEF, netlist and SPEF are the files that sign-off, 5 own checks, the spare report read
 
 The refusal was shown on ``occ_l2`` in the working tree with the hand-off code of commit 4fdf5cd, on the same layout.
-We appended one comment line to ``build/occ_l2/final.def`` after its sign-off and own checks, and ran ``make handoff-level LEVEL=occ_l2``.
+One comment line was appended to ``build/occ_l2/final.def`` after its sign-off and own checks, and ``make handoff-level LEVEL=occ_l2`` was run.
 The GDS was streamed again from the edited DEF, and the hand-off was refused and its folder removed:
 
 ::
@@ -117,7 +117,7 @@ The window count adds each run's windows to those of the runs before it, in this
     together: 173 of the die's 325 windows (53.2%)
 
 Every run passed with no violation, so 173 of the derivative's 325 windows (53.2%) have now been checked clean.
-The review asked for 75%, and we stopped short of it.
+The review asked for 75%, and the runs stopped short of it.
 The draws overlap heavily, as the sign-off command's draw favours windows that hold more wires: the first four seeds added 31, 21, 13 and 8 new windows, and the last ten between 1 and 6 each.
 At that rate the 71 windows still missing to 75% would take several dozen further runs of about 10 minutes, which did not fit beside the release runs.
 The router's own check, which covers the whole die, found no violation.

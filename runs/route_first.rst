@@ -7,7 +7,7 @@ Clock tree
 ----------
 
 ``clk_core`` enters at the south-west corner pin, and the lanes sit in the channel between the two bank columns, well to the north-east.
-We tried three trunks at placement and judged them by the estimated insertion at SS with 5% OCV:
+Three trunks were tried at placement and judged by the estimated insertion at SS with 5% OCV:
 
 .. list-table::
    :header-rows: 1
@@ -24,7 +24,7 @@ We tried three trunks at placement and judged them by the estimated insertion at
 Every flop hangs under one of the clock gates, so putting the trunk buffer at their centroid shortened the longest branch.
 The SRAM clock pins were first taken off the tree and hung on its leaves afterwards.
 That put the 2048x39's clock at 456 ps and needed 3,318 hold buffers, against 1,081 with the pins left on the tree, where the tree builder gave each SRAM its own leaf buffer inside the registers' spread.
-We kept the pins on the tree.
+The pins were kept on the tree.
 
 Sign-off runs
 -------------

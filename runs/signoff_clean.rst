@@ -1,7 +1,7 @@
 Clean sign-off of both revisions on the 2:1 outline
 ===================================================
 
-We cloned commit 7ad1f38 into an empty folder, with an empty build folder, and ran ``make signoff RECORD=1``.
+A clone of commit 7ad1f38 in an empty folder, with an empty build folder, was built and signed off by ``make signoff RECORD=1``.
 The layout and synthesis ran at 8 threads and the sign-off command at 8 jobs.
 The make rebuilt the base from synthesis to GDS and views, applied the ECO to the routed base, synthesized the patched RTL, drew both pictures, and ran the sign-off command and the own checks for each revision.
 It took 39 minutes 56 seconds of wall time, while two DRC runs at further seeds shared the machine.

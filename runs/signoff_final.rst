@@ -1,7 +1,7 @@
 Whole sign-off after the reset fixes
 ====================================
 
-The fixes that the own reset simulation called for (reset output flags, label 0 as the first tile row's above labels, TUSER formed only for an issued read) changed the RTL, so we cloned commit d90d62b into an empty folder again, rebuilt it from synthesis to GDS and ran the whole sign-off with ``--record`` and then the own checks.
+The fixes that the own reset simulation called for (reset output flags, label 0 as the first tile row's above labels, TUSER formed only for an issued read) changed the RTL, so commit d90d62b was cloned into an empty folder again and rebuilt from synthesis to GDS, and the whole sign-off was run with ``--record``, followed by the own checks.
 It took 16.5 minutes on 8 cores.
 Its excerpts in ``runs/signoff/`` have since been replaced by those of the clean run of commit 7ad1f38 (``signoff_clean.rst``).
 

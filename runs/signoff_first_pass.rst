@@ -1,7 +1,7 @@
 First whole sign-off from a clean checkout
 ==========================================
 
-With the crossings and the unread input bits listed, we cloned the repository at commit 85715e1 into an empty folder, rebuilt it from synthesis to GDS with ``make final views picture-final`` and ran the whole sign-off with ``--record``.
+With the crossings and the unread input bits listed, the repository at commit 85715e1 was cloned into an empty folder and rebuilt from synthesis to GDS by ``make final views picture-final``, and the whole sign-off was run with ``--record``.
 The rebuild and the run took 15.5 minutes on 8 cores.
 
 ::

@@ -9,7 +9,7 @@ Trial and sizing
 ----------------
 
 The first base with spares used the standard mix twice over at the register block and the ingest.
-We mapped the patched RTL of the TILE_DROPPED change onto it with ``make spare-trial`` (``eco/metal.tcl`` in trial mode on the placed base), before the base was routed.
+``make spare-trial`` (``eco/metal.tcl`` in trial mode on the placed base) mapped the patched RTL of the TILE_DROPPED change onto it, before the base was routed.
 The change took 27 gates and one flop, in four clusters around the register block:
 
 =========  ====  =========================================
@@ -111,6 +111,6 @@ Before and after
 What failed or went unchecked
 -----------------------------
 
-- The 1.2 GHz grade lost most of its setup margin. Its worst path now runs from ``m_axis_tready`` into the output's head register through three hold buffers, where release 1.1 had one: the output's gated branch clocks 32 ps after the mean at FF, and the port's hold budget counts from the mean. The same path's FF hold slack is 33 ps, so one buffer is more than needed, but the repair placed it before routing. We left it, since the grade still meets setup at sign-off.
+- The 1.2 GHz grade lost most of its setup margin. Its worst path now runs from ``m_axis_tready`` into the output's head register through three hold buffers, where release 1.1 had one: the output's gated branch clocks 32 ps after the mean at FF, and the port's hold budget counts from the mean. The same path's FF hold slack is 33 ps, so one buffer is more than needed, but the repair placed it before routing. It was left in place, since the grade still meets setup at sign-off.
 - The four cells beyond 40 um are the clock root, two port buffers and a clock leaf; no cluster was placed for them.
 - The spare flops are not exercised by any bench, since their D is tied; the scan-shift check flushes every chain, spare flops included.

@@ -9,7 +9,7 @@ Figures marked *clean* come from the clean-checkout sign-off of commit 744bdac (
 Cones at 0.833 ns
 -----------------
 
-We timed each cone that the plan named at the slow corner with ``flow/cone_report.tcl``, which reports the worst setup slack into the registers that end the cone (``make build/occ_1200/reports/cones_9_final.txt LEVEL=occ_1200``).
+Each cone that the plan named was timed at the slow corner by ``flow/cone_report.tcl``, which reports the worst setup slack into the registers that end the cone (``make build/occ_1200/reports/cones_9_final.txt LEVEL=occ_1200``).
 The released layout was timed with the grade's constraints in the same way (``CONE_SDC=constraints/occ_1200_func.sdc`` on ``LEVEL=occ``).
 Slack at placement is taken with ideal clocks, and on the finished layout with the extracted parasitics and the built tree.
 
@@ -87,14 +87,14 @@ Pins, grid and hold
   The label plane then read 1.53% on VSS and 1.41% on VDD, and the drop at the east banks fell from between 7.3 and 8.2 mV to between 3.7 and 4.0 mV.
 - Hold. The grade's repair keeps 20 ps of hold margin against the released 10 ps.
   Detailed routing and extraction took about 7 ps of it, so the flow's own extracted hold at FF is +12.9 ps, on an input of the above-row store.
-  A margin of 25 ps left +20.3 ps but added 4,000 hold buffers (53,642 to 57,690 cells), so we kept 20 ps.
+  A margin of 25 ps left +20.3 ps but added 4,000 hold buffers (53,642 to 57,690 cells), so 20 ps was kept.
   ``scan_in[7]`` into the register-port reset synchronizer, 3.9 ps at FF in the released layout, has +17.2 ps at sign-off (clean) in both 1.2 GHz levels.
   The worst hold path at FF is now a shift path between lanes, from ``lanes[0].relax_lane.row_labels[106]`` to the scan input of ``lanes[2].relax_lane.row_labels[2]``, at +13.8 ps.
 
 ECO trial on occ_1200
 ---------------------
 
-We ran the released ECO script on the routed ``occ_1200`` before freezing it for the ECO.
+The released ECO script was run on the routed ``occ_1200`` before it was frozen for the ECO.
 It stopped at its first compare-select node with ``eco: no carry-in gate``, because synthesis at 0.833 ns names the carry-in majority gate ``_45_`` where the released netlist has ``_42_``.
 The released script must stay as it is, so the grade's ECO is ``eco/eco_1200.tcl``, a copy of the released script with the changes below. The two scripts therefore share most of their lines, and a fix to the shared part must be made in both.
 
@@ -107,7 +107,7 @@ The released script must stay as it is, so the grade's ECO is ``eco/eco_1200.tcl
 - After global routing, a data or scan input at a new flop whose hold slack is short of the repair margin takes a delay buffer.
   The clock reaches the leaves of one lane up to 30 ps apart at FF, and 9 inputs took one.
 
-We tried two other ways first: duplicated slot 1 flops gave about the same slack but 8 more flops and more hold buffers, and SDFHx2 slot 1 flops needed fewer hold buffers but gave about 25 ps less slack.
+Two other ways were tried first: duplicated slot 1 flops gave about the same slack but 8 more flops and more hold buffers, and SDFHx2 slot 1 flops needed fewer hold buffers but gave about 25 ps less slack.
 
 .. list-table::
    :header-rows: 1
@@ -220,5 +220,5 @@ Not checked
 -----------
 
 - The SRAMs have typical views only, so slack through them, power and IR drop are estimates.
-- Our own equivalence run of the ECO netlist against the patched RTL gave no answer (5,730 registers unpaired), also for a control run, so the ECO's equivalence rests on sign-off's ``equiv`` and ``rtl`` checks, which passed.
+- The project's own equivalence run of the ECO netlist against the patched RTL gave no answer (5,730 registers unpaired), also for a control run, so the ECO's equivalence rests on sign-off's ``equiv`` and ``rtl`` checks, which passed.
 - The released layout was timed at 0.833 ns only by the cone report, not by sign-off.

@@ -1,7 +1,7 @@
 First synthesis and the lane count
 ==================================
 
-We synthesized the complete RTL at the SS corner with the three threshold flavors, registers kept and the compare-select node kept as a module, at both lane counts that the specification allows.
+The complete RTL was synthesized at the SS corner with the three threshold flavors, registers kept and the compare-select node kept as a module, at both lane counts that the specification allows.
 The netlist at LANES = 4 was then proved equal to the RTL.
 
 .. list-table::

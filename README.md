@@ -107,7 +107,7 @@ Figures from the clean-checkout run of commit f8d5c32, whose six released column
 - The spares cost the 1.2 GHz grade most of its setup margin: its worst path, from `m_axis_tready` into the output's head register, took three hold buffers where release 1.1 had one ([runs/spares.rst](runs/spares.rst)).
 - A few cells stand more than 40 um from a spare cluster: the clock root, port buffers at the south-west corner and clock leaves at the edges.
 - The released levels' top bench runs at LANES 4 only, since the bench may not override parameters. The derivative runs the same bench, with both change patches and one more check of input stalls, at LANES 2.
-- Our own equivalence run of the 1.2 GHz ECO netlist against the patched RTL gave no answer, so that ECO's equivalence rests on the sign-off's equivalence checks, which passed.
+- The project's own equivalence run of the 1.2 GHz ECO netlist against the patched RTL gave no answer, so that ECO's equivalence rests on the sign-off's equivalence checks, which passed.
 - The hand-off Liberty and LEF are not compared with the layout by any check. The handed netlist and SPEF are the files that the own checks read, and the GDS and DEF those that sign-off judged ([doc/integration.rst](doc/integration.rst)).
 
 ## Building and testing
