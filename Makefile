@@ -4,8 +4,9 @@
 LEVEL ?= occ
 LEVELS := occ occ_1200
 
-# occ_l2 is the two-lane derivative on an outline of its own.
-DERIVATIVES := occ_l2
+# occ_l2 is the two-lane derivative on an outline of its own, and occ_lp the
+# power revision of the 1.0 GHz grade on the released outline.
+DERIVATIVES := occ_l2 occ_lp
 ifeq ($(LEVEL),occ_l2)
 LANES := 2
 endif

@@ -8,8 +8,8 @@ else
 ECO_LEVEL := occ_eco
 ECO_RESULTS := build/eco
 endif
-# The two-lane derivative has the tie-break designed in, so no ECO revision.
-ifeq ($(LEVEL),occ_l2)
+# The derivatives have the tie-break designed in, so no ECO revision.
+ifneq ($(filter $(LEVEL),$(DERIVATIVES)),)
 ECO_LEVELS :=
 else
 ECO_LEVELS := $(ECO_LEVEL)

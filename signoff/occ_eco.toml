@@ -1,4 +1,4 @@
-include = ["signoff/occ.limits.toml", "signoff/occ_common.toml"]
+include = ["signoff/occ.limits.toml", "signoff/occ_common.toml", "signoff/occ_macros.toml"]
 design = "designs/occ_eco.json"
 
 [files]

@@ -1,4 +1,4 @@
-include = ["signoff/occ_1200.limits.toml", "signoff/occ_common.toml"]
+include = ["signoff/occ_1200.limits.toml", "signoff/occ_common.toml", "signoff/occ_macros.toml"]
 design = "designs/occ_eco_1200.json"
 
 [files]

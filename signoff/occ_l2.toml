@@ -1,4 +1,4 @@
-include = ["signoff/occ_l2.limits.toml", "signoff/occ_common.toml"]
+include = ["signoff/occ_l2.limits.toml", "signoff/occ_common.toml", "signoff/occ_macros.toml"]
 design = "designs/occ_l2.json"
 
 [files]
