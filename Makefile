@@ -205,12 +205,13 @@ signoff-one:
 
 SIGNOFF_RUNS_LIST := occ:occ:own-checks occ_1200:occ_1200:own-checks occ:occ_eco:eco-own-checks \
 	occ_1200:occ_eco_1200:eco-own-checks occ:occ_metal:occ_metal-own-checks occ:occ_eco_metal:occ_eco_metal-own-checks \
-	occ_l2:occ_l2:own-checks
+	occ_l2:occ_l2:own-checks occ_lp:occ_lp:own-checks
 
-# The grades build side by side. The 1.2 GHz grade's sign-off compares its
-# pins and outline with the released base, so everything is built before any
-# sign-off starts. Two sign-off runs together overflow the machine's memory,
-# so the six go one after another.
+# The grades and derivatives build side by side. The 1.2 GHz grade's and the
+# power revision's sign-offs compare their pins and outline with the released
+# base, so everything is built before any sign-off starts. Two sign-off runs
+# together overflow the machine's memory, so every run of SIGNOFF_RUNS_LIST
+# goes after the one before.
 signoff:
 	mkdir -p build/signoff
 	status=0; pids=; \

@@ -39,12 +39,33 @@ set core_net [[$block findBTerm clk_core] getNet]
 # The clock gates of the lanes, the ingest and the output drive nine tenths of
 # the clk_core registers, and they stand at the foot of the lane rows. The trunk
 # is one strong buffer at their centroid, where the tree branches out. The tree
-# builder drives it from its own buffer at the corner pin.
+# builder drives it from its own buffer at the corner pin. Gates that drive
+# only macro clock pins stand at their macros and are left out of the centroid.
+proc drives_only_macros {inst} {
+  set gated_net [[$inst findITerm GCLK] getNet]
+  set loads 0
+  foreach iterm [$gated_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    if {![[[$iterm getInst] getMaster] isBlock]} {
+      return 0
+    }
+    incr loads
+  }
+  return [expr {$loads > 0}]
+}
+
 set gate_x 0.0
 set gate_y 0.0
 set gates 0
+set macro_gates 0
 foreach inst [$block getInsts] {
   if {[string match $clock_gate_pattern [[$inst getMaster] getName]] && [[$inst findITerm CLK] getNet] eq $core_net} {
+    if {[drives_only_macros $inst]} {
+      incr macro_gates
+      continue
+    }
     lassign [$inst getLocation] x y
     set gate_x [expr {$gate_x + double($x) / $dbu}]
     set gate_y [expr {$gate_y + double($y) / $dbu}]
@@ -59,6 +80,9 @@ set trunk [insert_buffer -buffer_cell $clock_trunk_cell -net [get_nets [$core_ne
   -location $trunk_location -buffer_name clock_trunk -net_name clock_trunk]
 set_dont_touch $trunk
 puts "clock: trunk [get_full_name $trunk] at $trunk_location, branch point of $gates clock gates"
+if {$macro_gates > 0} {
+  puts "clock: $macro_gates clock gates of macros left out of the trunk's centroid"
+}
 
 # TREE
 # The SRAM clock pins stay on clk_core while the tree is built. The builder

@@ -21,11 +21,16 @@ GRADE_SETTINGS := flow/settings_l2.tcl
 GRADE_INPUTS := flow/route_hold.tcl
 PNR_THREADS := 7
 endif
+ifeq ($(LEVEL),occ_lp)
+GRADE_SETTINGS := flow/settings_lp.tcl
+GRADE_INPUTS := flow/pins_released.tcl flow/route_hold.tcl
+PNR_THREADS := 7
+endif
 FLOW_COMMON := flow/common.tcl flow/settings.tcl $(GRADE_SETTINGS) $(GRADE_INPUTS)
 
-# The own checks read the derivative's settings after the released ones.
+# The own checks read the derivatives' settings after the released ones.
 comma := ,
-OWN_SETTINGS := flow/settings.tcl$(if $(filter occ_l2,$(LEVEL)),$(comma)$(GRADE_SETTINGS))
+OWN_SETTINGS := flow/settings.tcl$(if $(filter occ_l2 occ_lp,$(LEVEL)),$(comma)$(GRADE_SETTINGS))
 
 # The flow leaves scan_en free so that the shift paths get hold repair too.
 SCAN_ENABLE_FREE ?= 1

@@ -4,7 +4,10 @@
 OWN_CHECKS_DIR ?= $(RESULTS)/own_checks
 OWN_CHECKS_JOBS ?= 4
 STA ?= sta -no_splash -exit
-SIMULATION_MODELS := tb/cells/ICGx2_ASAP7_75t_L.v tb/macros/fakeram_256x64.v tb/macros/fakeram7_2048x39.v \
+# The power revision's bank clocks are gated, so its bank model arms its
+# order check by time rather than by its own clock edges.
+BANK_MODEL := $(if $(filter occ_lp,$(LEVEL)),tb/macros_gated/fakeram_256x64.v,tb/macros/fakeram_256x64.v)
+SIMULATION_MODELS := tb/cells/ICGx2_ASAP7_75t_L.v $(BANK_MODEL) tb/macros/fakeram7_2048x39.v \
 	tb/macros/fakeregfile_64x64.v
 
 own-checks:

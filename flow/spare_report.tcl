@@ -202,6 +202,14 @@ foreach flop [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
   if {$chain eq "none"} {
     error "spares: [$flop getName] is in no scan chain"
   }
+  set branch [$block findInst [clock_branch $leaf]]
+  if {$branch ne "NULL"} {
+    foreach iterm [[[$branch findITerm GCLK] getNet] getITerms] {
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        error "spares: [$flop getName] is clocked by [$branch getName], the gate of a macro clock pin"
+      }
+    }
+  }
 }
 
 # DATABASE READ

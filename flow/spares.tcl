@@ -9,8 +9,10 @@ set dbu [$block getDbUnitsPerMicron]
 
 # UNITS
 # A unit is the first level of the instance hierarchy. Its registers and its
-# clock branch are found by query: a unit with a clock gate of its own is clocked
-# behind it, the others by the ungated tree of the core clock.
+# clock branch are found by query: a unit is clocked behind the clock gate of
+# its own that drives most of its registers, and a unit whose gates drive no
+# register (the gates in front of SRAM clock pins) by the ungated tree of the
+# core clock.
 proc unit_of {name} {
   return [lindex [split $name .] 0]
 }
@@ -24,6 +26,7 @@ set registers [dict create]
 set register_clock_points {}
 set logic_points {}
 set unit_gate [dict create]
+set unit_gate_registers [dict create]
 set register_clock_net [[$block findBTerm $scan_register_clock] getNet]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -33,7 +36,18 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   set unit [unit_of $name]
   if {[string match $clock_gate_pattern [$master getName]]} {
-    dict set unit_gate $unit $inst
+    set gated_registers 0
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+      set load_master [[$iterm getInst] getMaster]
+      if {[$iterm isInputSignal] && ![$load_master isBlock] && [$load_master isSequential]} {
+        incr gated_registers
+      }
+    }
+    if {$gated_registers > 0 && (![dict exists $unit_gate_registers $unit]
+        || $gated_registers > [dict get $unit_gate_registers $unit])} {
+      dict set unit_gate $unit $inst
+      dict set unit_gate_registers $unit $gated_registers
+    }
   }
   if {[string match SDF* [$master getName]]} {
     dict lappend registers $unit [center $inst]

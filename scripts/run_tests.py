@@ -35,6 +35,13 @@ STEPS = [
     ("two lanes: equivalence of the placed netlist", ["make", "equiv-placed", "LEVEL=occ_l2"], "exit"),
     ("two lanes: sign-off early checks on the placed layout", ["make", "signoff-early", "LEVEL=occ_l2"], "exit"),
     ("two lanes: floorplan and scan targets", ["make", "check-floorplan", "LEVEL=occ_l2"], "exit"),
+    ("power revision: unit benches and top bench in four states", ["make", "derivative-test", "LEVEL=occ_lp"], "exit"),
+    ("power revision: sign-off lock, design, bench, coverage, mutants", ["make", "signoff-function", "LEVEL=occ_lp"],
+     "exit"),
+    ("power revision: flow through global placement", ["make", "place-ci", "LEVEL=occ_lp"], "exit"),
+    ("power revision: equivalence of the placed netlist", ["make", "equiv-placed", "LEVEL=occ_lp"], "exit"),
+    ("power revision: sign-off early checks on the placed layout", ["make", "signoff-early", "LEVEL=occ_lp"], "exit"),
+    ("power revision: floorplan and scan targets", ["make", "check-floorplan", "LEVEL=occ_lp"], "exit"),
 ]
 
 

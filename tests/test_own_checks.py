@@ -101,6 +101,10 @@ def test_clock_tree_passes_on_good_reports():
     assert code == 0, output
     assert failed_items(verdicts) == [], output
     assert "skew at most 55.4 ps" in output
+    listed = [line for line in output.splitlines() if line.strip().startswith("macro pin ")]
+    expected = sum(1 for name in ("good_ss", "good_ff")
+                   for line in (CASES / f"clock_{name}.txt").read_text().splitlines() if line.startswith("macro_pin "))
+    assert expected > 0 and len(listed) == expected, output
 
 
 @pytest.mark.parametrize("reports, failing", [

@@ -121,6 +121,10 @@ def judge(corner, sinks, macro_pins, clocks, memory_clock, insertion_limit, skew
         lines.append(f"{verdict} {clock} {corner}: insertion {insertion:.1f} ps, skew {skew:.1f} ps over {flops} flops "
                      f"and {macros} macro pins (latest {latest[1]}, earliest {earliest[1]})"
                      + (f"; {', '.join(faults)}" if faults else ""))
+        if clock == memory_clock:
+            for pin, pin_clocks, late, early in sorted(macro_pins):
+                if clock in pin_clocks:
+                    lines.append(f"    macro pin {pin} {corner}: latest {late:.1f} ps, earliest {early:.1f} ps")
     return lines, failed, figures
 
 

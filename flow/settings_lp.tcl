@@ -1,0 +1,19 @@
+# POWER REVISION
+# PINS
+# The power revision is a drop-in replacement of the released block, so every
+# pin keeps the released place and layer.
+set pin_placement_file flow/pins_released.tcl
+
+# CLOCK TREE
+# Each SRAM clock pin has a clock gate of its own. The gate stands at its
+# macro and drives the pin alone, and the tree balances the pin with the
+# gate's delay counted.
+set macro_gate_placement 1
+
+# TIMING REPAIR
+# Hold repair before routing keeps 10 ps at the fast corner. After detailed
+# routing the extracted layout shows the few ends that routing took below the
+# routed target, and only those get more buffers.
+set repair_hold_margin 10
+set routed_hold_target 12
+set routed_hold_script [file join [file dirname [info script]] route_hold.tcl]
