@@ -84,6 +84,23 @@ if {$macro_gates > 0} {
   puts "clock: $macro_gates clock gates of macros left out of the trunk's centroid"
 }
 
+# MACRO CLOCK GATES
+# A gate in front of a macro clock pin is a leaf of the tree. The builder
+# would otherwise give its one-pin net a buffer of its own, 40 ps late, and
+# delay every register to match. As a leaf it is balanced with its own delay
+# and its short net to the pin counted.
+set leaf_gates {}
+set leaf_nets {}
+foreach inst [$block getInsts] {
+  if {[string match $clock_gate_pattern [[$inst getMaster] getName]] && [drives_only_macros $inst]} {
+    lappend leaf_gates [$inst getName]
+    lappend leaf_nets [[[$inst findITerm GCLK] getNet] getName]
+  }
+}
+if {[llength $leaf_gates] > 0} {
+  set_cts_config -leaf_gates $leaf_gates -skip_nets $leaf_nets
+}
+
 # TREE
 # The SRAM clock pins stay on clk_core while the tree is built. The builder
 # gives each SRAM a leaf buffer of its own, fed from the register tree and

@@ -9,7 +9,8 @@ global_placement -timing_driven -routability_driven -density $place_density -ran
 # MACRO CLOCK GATES
 # A gate in front of a macro clock pin stands just outside the macro's halo,
 # level with the pin, so that the gated net is a short stub. The legalizer
-# finds the nearest free site later.
+# finds the nearest free site later. The pin's 25 fF would give a two-drive
+# gate a slew of 120 ps at the slow corner, so the gate may take a larger cell.
 if {$macro_gate_placement} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -21,6 +22,9 @@ if {$macro_gate_placement} {
     set loads [lsearch -all -inline -not [[[$inst findITerm GCLK] getNet] getITerms] [$inst findITerm GCLK]]
     if {[llength $loads] != 1 || ![[[[lindex $loads 0] getInst] getMaster] isBlock]} {
       continue
+    }
+    if {$macro_gate_cell ne ""} {
+      $inst swapMaster [[ord::get_db] findMaster $macro_gate_cell]
     }
     set pin [lindex $loads 0]
     set macro_box [[$pin getInst] getBBox]

@@ -8,7 +8,7 @@ STA ?= sta -no_splash -exit
 # order check by time rather than by its own clock edges.
 BANK_MODEL := $(if $(filter occ_lp,$(LEVEL)),tb/macros_gated/fakeram_256x64.v,tb/macros/fakeram_256x64.v)
 SIMULATION_MODELS := tb/cells/ICGx2_ASAP7_75t_L.v $(BANK_MODEL) tb/macros/fakeram7_2048x39.v \
-	tb/macros/fakeregfile_64x64.v
+	tb/macros/fakeregfile_64x64.v $(if $(filter occ_lp,$(LEVEL)),tb/cells/ICGx4_ASAP7_75t_L.v)
 
 own-checks:
 	python3 scripts/own_checks/run_all.py --out $(OWN_CHECKS_DIR) --jobs $(OWN_CHECKS_JOBS) \

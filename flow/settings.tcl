@@ -132,8 +132,9 @@ set clock_tree_cells {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_max_skew 30
 set clock_gate_pattern ICG*
 # A clock gate that drives only macro clock pins is placed at its macro when
-# this is set.
+# this is set, and takes the given cell if one is named.
 set macro_gate_placement 0
+set macro_gate_cell {}
 
 # TIMING REPAIR
 set repair_setup_margin 10

@@ -9,6 +9,7 @@ set pin_placement_file flow/pins_released.tcl
 # macro and drives the pin alone, and the tree balances the pin with the
 # gate's delay counted.
 set macro_gate_placement 1
+set macro_gate_cell ICGx4_ASAP7_75t_L
 
 # TIMING REPAIR
 # Hold repair before routing keeps 10 ps at the fast corner. After detailed
