@@ -18,6 +18,7 @@ STEPS = [
     ("unit bench regs", ["bash", "tests/unit/run_regs.sh"], "exit"),
     ("unit bench top smoke", ["bash", "tests/unit/run_top_smoke.sh"], "exit"),
     ("unit bench cost-bank order", ["bash", "tests/unit/run_bank_order.sh"], "exit"),
+    ("unit bench cost-bank order, gated clock", ["bash", "tests/unit/run_gated_bank_order.sh"], "exit"),
     ("top bench in four states", ["bash", "tests/run_bench.sh"], "exit"),
     ("sign-off lock, design, bench, coverage, mutants", ["make", "signoff-function"], "exit"),
     ("flow through global placement", ["make", "place-ci"], "exit"),
