@@ -1,0 +1,31 @@
+--- a/tests/bench.f
++++ b/tests/bench.f
+@@ -19,7 +19,7 @@
+ rtl/occ_sram_2048x39.sv
+ rtl/occ_sram_256x64.sv
+ rtl/occ_sync_bit.sv
+-tb/macros/fakeram_256x64.v
++tb/macros_gated/fakeram_256x64.v
+ tb/macros/fakeram7_2048x39.v
+ tb/macros/fakeregfile_64x64.v
+ tb/cells/ICGx2_ASAP7_75t_L.v
+--- a/tests/unit/relax_tb.f
++++ b/tests/unit/relax_tb.f
+@@ -11,6 +11,6 @@
+ rtl/occ_sram_256x64.sv
+ rtl/occ_regfile_64x64.sv
+ tb/cells/ICGx2_ASAP7_75t_L.v
+-tb/macros/fakeram_256x64.v
++tb/macros_gated/fakeram_256x64.v
+ tb/macros/fakeregfile_64x64.v
+ tests/unit/relax_tb.sv
+--- a/tests/unit/top_smoke_tb.f
++++ b/tests/unit/top_smoke_tb.f
+@@ -21,6 +21,6 @@
+ rtl/occ_sync_bit.sv
+ tb/cells/ICGx2_ASAP7_75t_L.v
+ tb/macros/fakeram7_2048x39.v
+-tb/macros/fakeram_256x64.v
++tb/macros_gated/fakeram_256x64.v
+ tb/macros/fakeregfile_64x64.v
+ tests/unit/top_smoke_tb.sv
