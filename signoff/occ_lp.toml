@@ -22,3 +22,12 @@ sdc = ["constraints/occ_lp_shift.sdc"]
 start = "build/occ/final.def"
 keep = ["pins", "pin_order", "outline"]
 reason = "the power revision is a drop-in replacement of the released 1.0 GHz block"
+
+# FAULTS
+# The first row of each bank's first load after the first reset is written and read with its
+# pairs of words swapped. The function is kept, so only the gated bank model's order check can
+# see it, and the check that counts the gated clock's edges is not armed yet at that point.
+[[fault]]
+patch = "tests/faults/occ_lp_first_load_order.patch"
+build = "make derivative-source LEVEL=occ_lp"
+fails = "bench"
