@@ -252,6 +252,7 @@ include eco/eco.mk
 include eco/metal.mk
 include flow/derivative.mk
 include flow/handoff.mk
+include flow/faults.mk
 
 # RUN EXCERPTS
 # Short excerpts of both revisions' last whole sign-off runs for runs/signoff/.
