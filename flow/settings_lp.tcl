@@ -1,4 +1,11 @@
 # POWER REVISION
+# FLOORPLAN
+# The die is the released one. The power revision's netlist, with both
+# changes and the SRAM gates, fills 52.8% of its core at the floorplan, where
+# the released netlist filled 52%, so the starting utilization is checked
+# against that figure.
+set core_utilization 0.528
+
 # PINS
 # The power revision is a drop-in replacement of the released block, so every
 # pin keeps the released place and layer.

@@ -39,6 +39,7 @@ STEPS = [
     ("power revision: unit benches and top bench in four states", ["make", "derivative-test", "LEVEL=occ_lp"], "exit"),
     ("power revision: sign-off lock, design, bench, coverage, mutants", ["make", "signoff-function", "LEVEL=occ_lp"],
      "exit"),
+    ("power revision: first-load order fault, caught by the level's bank model only", ["make", "lp-fault"], "exit"),
     ("power revision: flow through global placement", ["make", "place-ci", "LEVEL=occ_lp"], "exit"),
     ("power revision: equivalence of the placed netlist", ["make", "equiv-placed", "LEVEL=occ_lp"], "exit"),
     ("power revision: sign-off early checks on the placed layout", ["make", "signoff-early", "LEVEL=occ_lp"], "exit"),

@@ -68,13 +68,16 @@ def main():
     parser.add_argument("--settings", required=True)
     parser.add_argument("--floorplan", required=True, help="DEF of the floorplan with the scan netlist")
     parser.add_argument("--final", required=True, help="DEF of the finished layout")
-    parser.add_argument("--utilization", type=float, default=52.0, help="percent")
+    parser.add_argument("--utilization", type=float, help="percent; default: the settings' core_utilization")
     parser.add_argument("--utilization-tolerance", type=float, default=0.5, help="points")
     arguments = parser.parse_args()
 
     results = []
     try:
-        margin = float(read_settings(arguments.settings)["core_margin"])
+        settings = read_settings(arguments.settings)
+        margin = float(settings["core_margin"])
+        if arguments.utilization is None:
+            arguments.utilization = 100.0 * float(settings["core_utilization"])
         units, die, core = read_outline(arguments.final)
         _, start_die, start_core = read_outline(arguments.floorplan)
         lines = floorplan_lines(arguments.settings, arguments.floorplan, arguments.final)
