@@ -7,7 +7,7 @@ They worked concrete cases through the design and reported only faults they coul
 Rows R1 to R8 come from the review of the first plan, and rows S1 to S5 from the review of the revised plan.
 Those two reviews worked only from the requirements and the plan.
 S1 replaces the fix first chosen for R6, and S2 the one for R8, and the table gives the design as it now stands.
-The third review covered the 1.2 GHz speed grade, and its rows G1 to G5 follow in a table of their own, as do the rows of the later reviews of the spare cells (M1 to M5), of the two-lane derivative's plan (D1 and D2) and of its first full pass (F1 to F4).
+The third review covered the 1.2 GHz speed grade, and its rows G1 to G5 follow in a table of their own, as do the rows of the later reviews of the spare cells (M1 to M5), of the two-lane derivative's plan (D1 and D2) and of its first full pass (F1 to F4), of the power revision's plan (P1 to P3) and of release 1.3 (V1 to V3).
 
 Test references name the testbench runs (``+test=...``), the unit benches in ``tests/unit/``, the model tests in ``tests/test_model.py`` and the run records in ``runs/``.
 
@@ -229,3 +229,65 @@ None of them is a fault of the design.
      - The derivative repairs hold after routing on the extracted layout, and the released levels with a blanket margin, with no written reason for the difference.
      - The routed hold repair (12 ps target, ends listed before and after) is the method for every new layout. The released levels keep their frozen layouts and their 20 ps margin (plan, section Two-lane derivative, Closure).
      - ``make hold-report LEVEL=occ_l2``; the released levels' sign-off rows unchanged in the release run
+
+Power revision
+--------------
+
+The review of the power revision's plan worked ordinary operation, resets, scan and budgets through the SRAM clock gates and found the three faults below, all where the gated clocks meet scripts that were already built.
+It confirmed the saving of the gates, 17.7 mW by the release build's activity.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - P1
+     - High
+     - A gate in front of each macro clock pin adds its own delay, and the released tree puts its trunk at the centroid of every clock gate on ``clk_core``. A late macro pin would push insertion past 350 ps or skew past 80 ps, or cost hold buffers at the macros' inputs, and the 13 SRAM gates would pull the trunk towards the banks.
+     - Each SRAM gate is placed at its macro and drives only the macro's clock pin. It is a leaf of the tree with no buffer of its own, balanced with its delay counted, and takes the four-drive cell, because a two-drive gate gave the 25 fF pin a 120 ps slew at SS. The trunk's centroid is taken from the gates that drive registers, found by query. These are ``occ_lp`` settings (``flow/settings_lp.tcl``) whose defaults leave the released layouts as they were.
+     - The own clock script lists every macro clock pin's arrival at SS and FF (``own_checks.txt`` of ``occ_lp``); ``make hold-report LEVEL=occ_lp``; the released DEFs byte-identical in the release run (run record ``runs/power_revision.rst``)
+   * - P2
+     - Medium
+     - The spare script clocked a unit's spare flops from the last clock gate of the unit. With SRAM gates in the ingest, the cost banks and the label plane, a spare flop could run only in that macro's access cycles.
+     - Each unit's spare flops take the gate that drives most of the unit's registers, and a unit whose gates drive no register takes the ungated tree. The spare report fails a spare flop whose gate drives a macro clock pin.
+     - The spare report of ``occ_lp`` lists each spare flop's gate, none of them an SRAM gate; the released DEFs byte-identical in the release run
+   * - P3
+     - Medium
+     - The locked cost-bank model arms its order check after 256 edges of its own clock. Gated, that is a bank's first load, so the first load of every buffer would never be judged.
+     - A bank model of the level's own (``tb/macros_gated/fakeram_256x64.v``) arms its check at the 256th core clock period by simulation time, independent of the gated clock, and ``occ_lp``'s bench, gate-level and mutant runs use it. The locked model is unchanged.
+     - The unit bench ``gated_bank_order`` (CI step); the fault ``tests/faults/occ_lp_first_load_order.patch``, which swaps word pairs in the first row of the first loads and keeps the function, fails all 12 bench runs with the new model and passes all 12 with the locked one (``make lp-fault``, and sign-off's ``faults`` check of ``occ_lp``)
+
+Release 1.3
+-----------
+
+The review of release 1.3 read its run records, documents and Makefile and found the three items below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - V1
+     - Low
+     - Run records and documents said "we" for what the flow and its scripts did.
+     - The run records and documents name the command or run that did the work.
+     - A search of ``runs/``, ``doc/`` and the README for first-person pronouns finds none
+   * - V2
+     - Low
+     - The comment above ``make signoff`` said that the six levels go one after another, while seven did.
+     - The comment speaks of every run of the target's list, which now holds eight.
+     - The Makefile
+   * - V3
+     - Low
+     - The derivative's DRC covers 53.2% of its windows (F2).
+     - F2 stays open as listed, and only ``occ_lp``'s own seeds were run in this release.
+     - ``make drc-seeds LEVEL=occ_lp`` (run record ``runs/release_1_4.rst``)
+

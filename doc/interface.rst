@@ -383,7 +383,11 @@ Level               INFO         LANES       INFO[11:8]   Revision
 ``occ_1200``        0x00000004   4           0            base, 1.2 GHz grade
 ``occ_eco_1200``    0x00000104   4           1            tie-break revision, 1.2 GHz grade
 ``occ_l2``          0x00000302   2           3            two-lane derivative with both changes designed in
+``occ_lp``          0x00000304   4           3            power revision with both changes designed in
 ==================  ===========  ==========  ===========  =====================================================
+
+``occ_lp`` and ``occ_eco_metal`` read the same INFO, because their ports, registers, labels and cycles are the same.
+INFO does not tell the two mask sets apart, and the chip's own identification must do so.
 
 STATUS.IDLE is 1 when no tile is being loaded, relaxed or output and no initial-label word is waiting.
 Beats that are discarded do not clear it.
@@ -582,6 +586,32 @@ Before the first core reset has ended a bank's accesses follow no rule.
 Every testbench of the block must end that reset within 200 core cycles of its start, so a check at a bank's port judges every access from the 256th clock edge on.
 The longest lead-in is that of the minimum-reset test, which runs 6 register cycles of random traffic from a random start state before a reset of minimum length, about 90 core cycles at 1.2 GHz.
 A simulation that never resets the block, such as scan shifting, cannot be judged.
+
+On ``occ_lp`` a bank's clock pin sees an edge only in the cycles in which the bank is accessed (see SRAM clocks), so a check must count core cycles, not the edges at the pin.
+
+SRAM clocks
+-----------
+
+On ``occ_lp`` every SRAM clock pin is gated by a clock gate of its own, enabled exactly in the cycles in which the macro is accessed.
+The enable is the chip enable, read enable or write enable that the macro receives, so the macro sees the same accesses in the same cycles as on the other levels, and only the edges of idle cycles are removed.
+
+=====================  ==============  ==============================================================
+Macro                  Clock pin       Edge in a cycle in which
+=====================  ==============  ==============================================================
+Cost bank (8)          ``clk``         the ingest writes the bank on either channel, or its lane reads it
+Above-row store        ``clk``         a beat that needs the above row is taken, or stage 1 writes row 15
+Previous-row store     ``rclk``        a beat of a row other than row 0 is taken
+Previous-row store     ``wclk``        the ingest writes a previous-row word
+Label plane            ``rclk``        a lane or the output reads a word
+Label plane            ``wclk``        a lane writes a word or the ingest writes an initial-label word
+=====================  ==============  ==============================================================
+
+The gates behave as follows in the special cases:
+
+* In scan mode (``scan_mode`` high, shift and capture) the test enable holds every gate open, so each macro is clocked on every edge, as on the other levels.
+* During a core reset the above-row store and the previous-row store's read clock are held off by the reset itself, and the other enables come from valid flags that the reset clears, so no gate passes an edge once the reset has reached them.
+* A register-port reset alone does not touch them, because every macro and gate is on ``clk_core``.
+* In the first cycle after a core reset no access is made, so every gate is closed. The first edge a macro sees is that of its first access.
 
 Registers against the streams
 -----------------------------

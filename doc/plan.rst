@@ -910,3 +910,66 @@ Their hold at FF already meets the 10 ps that the method aims to keep, from 11.8
 
 Setup repair keeps 40 ps in hand and placement repair 20 ps, as in the 1.2 GHz grade.
 With the released 10 ps the worst path was a lane's cost adder, a ripple chain of twelve RVT full adders with short wires, at +68 ps in sign-off, below the +75 to +100 ps expected from the tie-break decode and a first synthesis 52 ps short at two lanes.
+
+Power revision of the 1.0 GHz block
+===================================
+
+``occ_lp`` is a second mask set of the 1.0 GHz block, drop-in for the released one, that spends less power on the workload.
+It has the function of ``occ_eco_metal`` (the tie-break rule and STATUS.TILE_DROPPED designed in), the same ports, clocks, resets, modes, scan ports and eight chains, and the released die and pins.
+INFO reads 0x304, as on ``occ_eco_metal``.
+The seven released levels keep their RTL, layouts and figures.
+
+Why
+---
+
+The released block draws 90.4 mW on the workload run (90.6 mW with both changes), and 62.5 mW of it is counted in the SRAMs: the specification's 26.0 mW plus 36.5 mW of the views' internal power.
+Each SRAM view charges 2.69 mW for each clock pin at 1.0 GHz on every edge, whatever its chip enable.
+On the workload the enables are high in only part of the cycles (cost banks 51.8%, the above-row store 38.8%, the previous-row store 77.7% for reads and 82.8% for writes, the label plane 15.5% and 12.9%), so gating each macro clock by its own enable saves about 17.7 mW by that count.
+The views charge an edge whatever the enable, so the saving is the views' figure.
+A compiled SRAM with its enable low draws less than its view says, so silicon would save less.
+
+The change
+----------
+
+Each SRAM wrapper gates its macro's clock through ``occ_clock_gate``, with the enable that the macro already receives: a single-port macro's chip enable, a register file's read enable for its read clock and write enable for its write clock.
+There are thirteen gates, and no state, cycle or label changes.
+The test enable of each gate is ``scan_mode``, as for the unit gates, so in scan mode every macro is clocked on every edge.
+Interface document, section SRAM clocks, gives what each macro sees per cycle and what the gates do at a reset of either domain and in the first cycle after one.
+
+The change is ``eco/sram_clock_gates.patch``.
+``flow/derivative.mk`` makes ``build/occ_lp/source/`` from the committed files by the tie-break and TILE_DROPPED patches and their test patches, the gate patch and ``eco/occ_lp_tests.patch``, which points the copy's benches at the level's bank model, so the released RTL stays byte for byte.
+Synthesis and constraints are the released ones (``constraints/occ_lp_func.sdc`` reads ``constraints/occ_func.sdc``).
+The gate enables met the gates' setup in the first layout with over 150 ps to spare, so no enable is computed early.
+
+Clock tree
+----------
+
+A gate in front of a macro clock pin would add its own delay to a pin that the released tree clocks at its leaf level, and a two-drive gate gives the 25 fF pin a slew of 120 ps at SS.
+The builder, left alone, gave each gated one-pin net a buffer of its own, 40 ps late, and delayed every register to match.
+So each SRAM gate:
+
+* is placed just outside its macro's halo, level with the clock pin, after global placement,
+* takes the four-drive cell, with a slew of 63 ps at SS at the pin,
+* is a leaf of the tree, whose one-pin net gets no buffer, so that the builder balances the pin with the gate's delay counted.
+
+The trunk stands at the centroid of the clock gates that drive registers, found by query, so the SRAM gates do not pull it towards the banks.
+These are ``occ_lp`` settings (``flow/settings_lp.tcl``), and their defaults leave the released layouts as they were.
+The die and pins are the released ones (``flow/pins_released.tcl``), and sign-off holds them against the released base.
+The released die leaves the power revision's netlist at 52.8% starting utilization, against 52% for the released netlist, and the floorplan checks hold it to that figure.
+
+Spares and checks
+-----------------
+
+Each unit's spare flops take the clock gate that drives most of the unit's registers, and a unit whose gates drive no register (cost banks, label plane) takes the ungated tree, so no spare flop depends on a macro's access cycles.
+The spare report fails a spare flop whose gate drives a macro clock pin.
+
+The locked cost-bank model arms its order check after 256 edges of its own clock, which on a gated clock is a bank's whole first load.
+The level's own bank model (``tb/macros_gated/fakeram_256x64.v``) arms it at the 256th core clock period by simulation time, so it judges the first load of every buffer in every bench, gate-level and mutant run.
+A fault that swaps word pairs in the first row of each bank's first load, in writes and reads alike, keeps the function and fails every bench run with the level's model, while the locked model passes it (``make lp-fault`` and sign-off's ``faults`` check).
+
+Closure
+-------
+
+Hold is repaired with 10 ps before routing and after detailed routing on the extracted layout, at ends under 12 ps only, as on ``occ_l2``.
+Setup repair keeps the released 10 ps.
+The run record ``runs/power_revision.rst`` gives each step with its power and timing.
