@@ -29,3 +29,32 @@
 +tb/macros_gated/fakeram_256x64.v
  tb/macros/fakeregfile_64x64.v
  tests/unit/top_smoke_tb.sv
+--- a/tests/unit/regs_tb.f
++++ b/tests/unit/regs_tb.f
+@@ -3,4 +3,6 @@
+ rtl/occ_reset_sync.sv
+ rtl/occ_regs_port.sv
+ rtl/occ_regs.sv
++rtl/occ_clock_gate.sv
++tb/cells/ICGx2_ASAP7_75t_L.v
+ tests/unit/regs_tb.sv
+--- a/tests/unit/regs_tb.sv
++++ b/tests/unit/regs_tb.sv
+@@ -75,6 +75,7 @@
+ 
+   occ_regs #(.LANES(LANES)) dut (
+     .clk_core        (clk_core),
++    .scan_mode       (1'b0),
+     .clk_reg         (clk_reg),
+     .core_reset_n    (core_reset_n),
+     .reg_reset_n     (reg_reset_n),
+--- a/tests/unit/relax_tb.sv
++++ b/tests/unit/relax_tb.sv
+@@ -427,6 +427,7 @@
+ 
+   occ_sequencer #(.LANES(LANES)) sequencer (
+     .clock                 (clock),
++    .scan_mode             (1'b0),
+     .reset_n               (reset_n),
+     .load_buffer           (load_buffer),
+     .load_allowed          (load_allowed),

@@ -60,10 +60,15 @@ set gate_x 0.0
 set gate_y 0.0
 set gates 0
 set macro_gates 0
+set group_gates 0
 foreach inst [$block getInsts] {
   if {[string match $clock_gate_pattern [[$inst getMaster] getName]] && [[$inst findITerm CLK] getNet] eq $core_net} {
     if {[drives_only_macros $inst]} {
       incr macro_gates
+      continue
+    }
+    if {1 in [lmap pattern $group_gate_patterns {string match $pattern [$inst getName]}]} {
+      incr group_gates
       continue
     }
     lassign [$inst getLocation] x y
@@ -82,6 +87,9 @@ set_dont_touch $trunk
 puts "clock: trunk [get_full_name $trunk] at $trunk_location, branch point of $gates clock gates"
 if {$macro_gates > 0} {
   puts "clock: $macro_gates clock gates of macros left out of the trunk's centroid"
+}
+if {$group_gates > 0} {
+  puts "clock: $group_gates clock gates of register groups left out of the trunk's centroid"
 }
 
 # MACRO CLOCK GATES

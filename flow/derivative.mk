@@ -12,7 +12,7 @@ DERIVATIVE_LANES := 2
 DERIVATIVE_MARK := FEATURE_TILE_DROPPED
 endif
 ifeq ($(LEVEL),occ_lp)
-DERIVATIVE_PATCHES := $(CHANGE_PATCHES) eco/sram_clock_gates.patch eco/occ_lp_tests.patch
+DERIVATIVE_PATCHES := $(CHANGE_PATCHES) eco/sram_clock_gates.patch eco/register_clock_gates.patch eco/occ_lp_tests.patch
 DERIVATIVE_LANES := 4
 DERIVATIVE_MARK := occ_clock_gate clock_gate
 endif

@@ -135,6 +135,9 @@ set clock_gate_pattern ICG*
 # this is set, and takes the given cell if one is named.
 set macro_gate_placement 0
 set macro_gate_cell {}
+# Clock gates of register groups that load only now and then. They are left
+# out of the trunk's centroid and never clock spare flops.
+set group_gate_patterns {}
 
 # TIMING REPAIR
 set repair_setup_margin 10

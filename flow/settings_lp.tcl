@@ -17,6 +17,9 @@ set pin_placement_file flow/pins_released.tcl
 # gate's delay counted.
 set macro_gate_placement 1
 set macro_gate_cell ICGx4_ASAP7_75t_L
+# The staged and committed configuration, the tile descriptors and the
+# relaxing penalties are clocked behind gates that open only when they load.
+set group_gate_patterns {regs.staged_gate.* regs.config_gate.* sequencer.descriptor_gate.* sequencer.penalty_gate.* ingest.above_gate_0.* ingest.above_gate_1.* ingest.slot_gate.*}
 
 # TIMING REPAIR
 # Hold repair before routing keeps 10 ps at the fast corner. After detailed

@@ -203,6 +203,9 @@ foreach flop [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
     error "spares: [$flop getName] is in no scan chain"
   }
   set branch [$block findInst [clock_branch $leaf]]
+  if {$branch ne "NULL" && 1 in [lmap pattern $group_gate_patterns {string match $pattern [$branch getName]}]} {
+    error "spares: [$flop getName] is clocked by [$branch getName], the gate of a register group"
+  }
   if {$branch ne "NULL"} {
     foreach iterm [[[$branch findITerm GCLK] getNet] getITerms] {
       if {[[[$iterm getInst] getMaster] isBlock]} {

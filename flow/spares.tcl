@@ -12,7 +12,8 @@ set dbu [$block getDbUnitsPerMicron]
 # clock branch are found by query: a unit is clocked behind the clock gate of
 # its own that drives most of its registers, and a unit whose gates drive no
 # register (the gates in front of SRAM clock pins) by the ungated tree of the
-# core clock.
+# core clock. The gates of register groups that load only now and then are
+# passed over.
 proc unit_of {name} {
   return [lindex [split $name .] 0]
 }
@@ -35,7 +36,8 @@ foreach inst [$block getInsts] {
   }
   set name [$inst getName]
   set unit [unit_of $name]
-  if {[string match $clock_gate_pattern [$master getName]]} {
+  if {[string match $clock_gate_pattern [$master getName]]
+      && 1 ni [lmap pattern $group_gate_patterns {string match $pattern $name}]} {
     set gated_registers 0
     foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
       set load_master [[$iterm getInst] getMaster]
