@@ -236,6 +236,25 @@ The supply pins are the M9 straps over the die, as on the released block.
 Hold is repaired after routing on the extracted layout, where an end is under 12 ps at FF, instead of with the released 20 ps margin everywhere, so the derivative has 1,472 hold cells against the base's 3,631.
 Its FF hold slack in sign-off is at least 10 ps, as on every released level.
 
+Power revision
+==============
+
+``occ_lp`` is a second mask set of the 1.0 GHz block with the same function as ``occ_eco_metal``, drop-in for the released block, that draws less power on the workload.
+It is released from release 1.4 on and handed over in ``build/handoff/occ_lp/`` like the other levels.
+
+Its die, pins and pin layers are those of the released block, and sign-off holds them against the released base, so a floorplan made for ``occ`` takes it unchanged.
+Ports, registers, resets, modes, clocks, scan ports, the eight chains, the port budgets and the cycles are those of ``occ_eco_metal``.
+INFO reads 0x304, as on ``occ_eco_metal``, so software sees the same block, and the chip's own identification must tell the two mask sets apart.
+
+Every SRAM clock pin is gated by its macro's own access enable, and the rarely loaded register groups (configuration, tile descriptors, relaxing penalties, above labels) are clocked only when they load.
+In scan mode every gate is held open.
+The block's mean ``clk_core`` arrival at the registers is later than the released block's (see the README's table for the run), and the SoC must clock the stream registers at that arrival, as for every level.
+
+For the SoC's power and IR budgets the release run gives the workload's power and the block's own drop on each rail in the README's table.
+The SRAM views charge a clock edge whatever the chip enable, so the saving that sign-off reports is the views' figure.
+A compiled SRAM with its enable low draws less than its view says, so silicon would save less.
+The specification's SRAM figures stay in the count and in the IR analysis.
+
 Hand-off
 ========
 

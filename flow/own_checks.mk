@@ -17,3 +17,13 @@ own-checks:
 		--chains $(REPORTS)/scan_chains.rpt --sta "$(STA)" $(addprefix --model ,$(SIMULATION_MODELS))
 
 .PHONY: own-checks
+
+# POWER BY PART
+# The specification's SRAM power: eight 256x64 banks at 2.5 mW, the 2048x39 at
+# 3.0 mW and two register files at 1.5 mW each, as the limits give them.
+SPECIFIED_SRAM_MW := 26.0
+
+power-parts:
+	python3 scripts/power_parts.py build/signoff/$(or $(CONFIG),$(LEVEL)) --specified-mw $(SPECIFIED_SRAM_MW)
+
+.PHONY: power-parts
