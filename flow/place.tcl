@@ -25,6 +25,16 @@ foreach master $tie_masters {
 # This also builds the buffer tree of scan_en, which reaches every scan flop.
 repair_design
 
+# CASE-ANALYSIS PORTS
+# The repair leaves the nets behind a port under case analysis as they are,
+# since they never switch in the mode, while sign-off judges their slew as
+# drawn. The listed ports are freed for one more repair.
+if {[llength $repair_case_ports] > 0} {
+  unset_case_analysis [get_ports $repair_case_ports]
+  repair_design
+  read_constraints
+}
+
 # TIMING REPAIR
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $place_setup_margin

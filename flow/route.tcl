@@ -33,6 +33,17 @@ global_route -verbose -congestion_report_file $reports_dir/7_congestion.rpt
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+
+# CASE-ANALYSIS PORTS
+# The repair leaves the nets behind a port under case analysis as they are,
+# since they never switch in the mode, while sign-off judges their slew as
+# drawn. The listed ports are freed for one more repair.
+if {[llength $repair_case_ports] > 0} {
+  unset_case_analysis [get_ports $repair_case_ports]
+  repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+  read_constraints
+  estimate_parasitics -global_routing
+}
 repair_timing -setup -setup_margin $repair_setup_margin
 repair_timing -hold -hold_margin $repair_hold_margin
 detailed_placement

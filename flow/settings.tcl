@@ -149,6 +149,8 @@ set repair_hold_margin 20
 # Extracted slews came out up to 5% over the global-route estimate.
 set repair_slew_margin 10
 set repair_cap_margin 10
+# Ports whose fanout is repaired once more with their case analysis lifted.
+set repair_case_ports {}
 set slvt_cell_pattern *_ASAP7_75t_SL
 set slvt_share_limit 0.28
 set physical_cell_patterns {TAPCELL* FILLER* DECAP*}

@@ -21,6 +21,12 @@ set macro_gate_cell ICGx4_ASAP7_75t_L
 # relaxing penalties are clocked behind gates that open only when they load.
 set group_gate_patterns {regs.staged_gate.* regs.config_gate.* sequencer.descriptor_gate.* sequencer.penalty_gate.* ingest.above_gate_0.* ingest.above_gate_1.* ingest.slot_gate.*}
 
+# DESIGN REPAIR
+# scan_mode reaches the test enable of 26 clock gates across the die. Under
+# its case analysis the repair left an INVx1 on 29 fF there, 458 ps of slew at
+# SS in sign-off against the limit of 320 ps.
+set repair_case_ports {scan_mode}
+
 # TIMING REPAIR
 # Hold repair before routing keeps 10 ps at the fast corner. After detailed
 # routing the extracted layout shows the few ends that routing took below the
