@@ -955,7 +955,7 @@ So each SRAM gate:
 The trunk stands at the centroid of the clock gates that drive registers, found by query, so the SRAM gates do not pull it towards the banks.
 These are ``occ_lp`` settings (``flow/settings_lp.tcl``), and their defaults leave the released layouts as they were.
 The die and pins are the released ones (``flow/pins_released.tcl``), and sign-off holds them against the released base.
-The released die leaves the power revision's netlist at 52.8% starting utilization, against 52% for the released netlist, and the floorplan checks hold it to that figure.
+The released die leaves the power revision's netlist at 52.6% starting utilization, against 52% for the released netlist, and the floorplan checks hold it to that figure.
 
 Spares and checks
 -----------------

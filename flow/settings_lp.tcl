@@ -1,10 +1,10 @@
 # POWER REVISION
 # FLOORPLAN
 # The die is the released one. The power revision's netlist, with both
-# changes and the SRAM gates, fills 52.8% of its core at the floorplan, where
+# changes and the clock gates, fills 52.6% of its core at the floorplan, where
 # the released netlist filled 52%, so the starting utilization is checked
 # against that figure.
-set core_utilization 0.528
+set core_utilization 0.526
 
 # PINS
 # The power revision is a drop-in replacement of the released block, so every

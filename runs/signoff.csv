@@ -99,20 +99,20 @@ occ_l2,timed_endpoints,31015
 occ_l2,wire_length_um,251949
 occ_lp,bench_lanes,4
 occ_lp,bench_tile_cycles,1040
-occ_lp,cell_area_um2,8579.76
+occ_lp,cell_area_um2,8591.1
 occ_lp,core_area_um2,33450.2
 occ_lp,die_area_um2,35149.6
-occ_lp,excepted_endpoints,1032
+occ_lp,excepted_endpoints,1034
 occ_lp,exceptions,12
-occ_lp,hold_slack_ns,0.011688
+occ_lp,hold_slack_ns,0.010652
 occ_lp,max_delays_ns,1
 occ_lp,period_ns,1
-occ_lp,power_mw,72.9154
-occ_lp,setup_slack_ns,0.071998
-occ_lp,synth_cells,50634
+occ_lp,power_mw,71.2084
+occ_lp,setup_slack_ns,0.063709
+occ_lp,synth_cells,50655
 occ_lp,tile_cycles_at_4_lanes,1040
-occ_lp,timed_endpoints,49426
-occ_lp,wire_length_um,371678
+occ_lp,timed_endpoints,49439
+occ_lp,wire_length_um,372263
 occ_metal,bench_lanes,4
 occ_metal,bench_tile_cycles,1040
 occ_metal,cell_area_um2,8479.87
