@@ -248,9 +248,9 @@ INFO reads 0x304, as on ``occ_eco_metal``, so software sees the same block, and 
 
 Every SRAM clock pin is gated by its macro's own access enable, and the rarely loaded register groups (configuration, tile descriptors, relaxing penalties, above labels) are clocked only when they load.
 In scan mode every gate is held open.
-The block's mean ``clk_core`` arrival at the registers is later than the released block's (see the README's table for the run), and the SoC must clock the stream registers at that arrival, as for every level.
+The block's mean ``clk_core`` arrival at the registers is 293.9 ps at SS and 175.3 ps at FF in the release 1.4 run, 26 ps and 13 ps later than the released block's, and the SoC must clock the stream registers at that arrival, as for every level.
 
-For the SoC's power and IR budgets the release run gives the workload's power and the block's own drop on each rail in the README's table.
+For the SoC's power and IR budgets, the release 1.4 run gave 71.2 mW on the workload (leakage 1.44 mW), against 90.6 mW for ``occ_eco_metal``, and a static drop inside the block of 1.26% on VDD and 1.14% on VSS, fed at its M9 pins with ideal supplies.
 The SRAM views charge a clock edge whatever the chip enable, so the saving that sign-off reports is the views' figure.
 A compiled SRAM with its enable low draws less than its view says, so silicon would save less.
 The specification's SRAM figures stay in the count and in the IR analysis.

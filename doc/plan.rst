@@ -967,9 +967,42 @@ The locked cost-bank model arms its order check after 256 edges of its own clock
 The level's own bank model (``tb/macros_gated/fakeram_256x64.v``) arms it at the 256th core clock period by simulation time, so it judges the first load of every buffer in every bench, gate-level and mutant run.
 A fault that swaps word pairs in the first row of each bank's first load, in writes and reads alike, keeps the function and fails every bench run with the level's model, while the locked model passes it (``make lp-fault`` and sign-off's ``faults`` check).
 
+Register groups
+---------------
+
+After the SRAM gates the flip-flops are the largest part of the power (17.2 mW in the first layout).
+Most of it is in the lanes' cost and argmin stages, which load on every cycle that the lane's own gate is open.
+The groups that load only now and then and that one enable serves are clocked behind gates of their own (``eco/register_clock_gates.patch``):
+
+* the staged configuration, on register writes and in reset,
+* the committed configuration, at a commit and in reset,
+* the sequencer's tile descriptors, once a tile, and its relaxing penalties, at the start of a relaxation,
+* the ingest's above labels of each buffer, in the first tile row, and its label slot, once every 32 columns, behind the ingest's own gate.
+
+These seven gates stay out of the trunk's centroid and never clock spare flops (``group_gate_patterns``).
+Together they save 1.7 mW.
+
 Closure
 -------
 
 Hold is repaired with 10 ps before routing and after detailed routing on the extracted layout, at ends under 12 ps only, as on ``occ_l2``.
 Setup repair keeps the released 10 ps.
+``scan_mode`` now reaches the test enable of 26 clock gates, and the repair leaves the fanout of a port under case analysis unbuffered, so it is repaired once more with the case analysis lifted (``repair_case_ports``).
 The run record ``runs/power_revision.rst`` gives each step with its power and timing.
+
+Figures
+-------
+
+========================================  =====================  ======================
+Figure                                    ``occ_eco_metal``      ``occ_lp``
+========================================  =====================  ======================
+Power on the workload                     90.6 mW                71.2 mW
+SRAM views                                36.5 mW                18.8 mW
+Flip-flops and clock tree                 22.3 mW                20.6 mW
+Setup at SS, hold at FF                   +102.5 ps, +11.8 ps    +63.7 ps, +10.7 ps
+Insertion and skew over every sink        299.9 ps, 58.8 ps      328.6 ps, 67.8 ps
+Hold cells                                3,631                  2,377
+Static IR drop, worse rail                2.05%                  1.26%
+========================================  =====================  ======================
+
+The ``occ_lp`` figures are those of the release 1.4 run and ``occ_eco_metal``'s those of release 1.3.

@@ -127,7 +127,7 @@ These gates stay out of the trunk's centroid and never clock spare flops (``grou
 
 The clock tree's power fell with the flops, because the leaf buffers behind the new gates switch only when their group loads.
 The hold cells rose from 1,610 to 2,365 (0.33 mW), because the new gated branches arrive apart from the ungated ones at the groups' inputs.
-The deeper gates behind the ingest's own gate raised the tree: insertion at most 329.2 ps and skew at most 68.0 ps over every sink, within 350 and 80 ps.
+The deeper gates behind the ingest's own gate raised the tree: insertion at most 329.2 ps and skew at most 68.0 ps over every sink by the own clock script, within 350 and 80 ps.
 
 The Vt of cells off the critical paths was not pursued further, because leakage is 1.44 mW in all and the power recovery above left every cell as it was.
 The synthesis tool's own clock gating was not used, because the options in its manual name no test-enable connection, and a gate with its test enable tied low would stop the scan shift of its registers.
@@ -139,3 +139,53 @@ The whole sign-off of the last layout failed one item: the ``scan_mode`` net, wh
 Under the mode's case analysis the repair had left an INVx1 driving 29 fF there, and the flow's timer saw no transition on the constant net.
 The flow now repairs the fanout of ``scan_mode`` once more with its case analysis lifted, after placement and after global routing (``repair_case_ports``, an ``occ_lp`` setting).
 The released levels' final DEFs came out byte-identical after each of these flow changes (``occ`` 7d100c61, ``occ_1200`` f9c5d4da, ``occ_l2`` 98d7adb3).
+
+The whole sign-off of that layout (commit bc42f83) gave **SIGNOFF PASS** with 30 items, the ``faults`` check among them, and the own checks passed:
+
+::
+
+    SIGNOFF PASS occ_lp: 30 passed; not applicable: antenna, rebuilt, levels, record
+    figures: ... power_mw=71.208 period_ns=1 setup_slack_ns=0.063709 hold_slack_ns=0.010652 ...
+    clock_tree  PASS insertion at most 328.6 ps, skew at most 67.8 ps (limits 350 and 80 ps)
+
+The own clock script lists every macro clock pin at both corners.
+At SS the thirteen pins arrive at 319.0 to 328.6 ps (latest), at the late end of the registers' spread, and bank 7's pin is the latest sink of the tree; at FF they arrive at 182.1 to 194.4 ps.
+
+::
+
+    PASS clk_core ss: insertion 328.6 ps, skew 67.8 ps over 11841 flops and 13 macro pins (latest cost_banks.banks[7].memory.memory/clk, earliest regs.read_hold[9]$_DFFE_PP_/CLK)
+        macro pin cost_banks.banks[7].memory.memory/clk ss: latest 328.6 ps, earliest 286.7 ps
+        macro pin label_plane.memory.memory/rclk ss: latest 319.0 ps, earliest 279.1 ps
+    PASS clk_core ff: insertion 194.4 ps, skew 42.0 ps over 11841 flops and 13 macro pins (latest ingest.above_store.memory/clk, earliest ingest.curve_shift[0]$_DFF_P_/CLK)
+
+Because the macro pins sit late, the SRAM inputs took 548 hold cells against ``occ``'s 504, while the other causes fell (``make hold-report LEVEL=occ_lp``):
+
+=========================  ==========  ==========
+Hold cells by cause        ``occ``     ``occ_lp``
+=========================  ==========  ==========
+Scan shift                 2,558       1,400
+SRAM input                 504         548
+Ingest port input          293         272
+Register to register       250         134
+Scan input port            19          21
+Register port input        7           1
+Reset port input           0           1
+All                        3,631       2,377
+=========================  ==========  ==========
+
+``make power-parts CONFIG=occ_lp`` on that run:
+
+::
+
+    SRAM views                                  18.81 mW
+    SRAM, the specification's figures           26.00 mW
+    flip-flops                                  15.97 mW
+    clock tree                                   4.67 mW
+    combinational                                5.76 mW
+    hold cells, inside the parts above           0.33 mW (2377 cells)
+    clock gates, inside the parts above          0.11 mW
+    leakage, inside the parts above              1.44 mW
+    total                                       71.21 mW
+
+Not checked here: the power of a compiled SRAM with its enable low, which the views do not model.
+
