@@ -338,8 +338,38 @@ Overflow is global-route overflow and DRC the router's markers.
      - 0
      - 5,187 (``occ_l2``)
      - 53.5 (``occ_l2``)
+   * - Power revision, SRAM gates as leaves of the tree, first full pass (commit aea4f51)
+     - `power_revision.rst <power_revision.rst>`_
+     - sign-off (SIGNOFF PASS, own checks pass)
+     - +72.0
+     - 0
+     - +11.7
+     - 0
+     - 0
+     - 8,580
+     - 54.4
+   * - Power revision, register-group gates and the ``scan_mode`` repair (commit bc42f83)
+     - `power_revision.rst <power_revision.rst>`_
+     - sign-off (SIGNOFF PASS, own checks pass)
+     - +63.7
+     - 0
+     - +10.7
+     - 0
+     - 0
+     - 8,591
+     - 54.4
+   * - Clean checkout of bc42f83, all eight levels
+     - `release_1_4.rst <release_1_4.rst>`_
+     - sign-off and release sign-off (SIGNOFF PASS, own checks pass, hand-off)
+     - +123.9, +102.6, +123.7, +102.5, +11.6, +10.7, +93.5, +63.7
+     - 0
+     - +15.3, +11.8, +15.3, +11.8, +13.7, +14.8, +11.8, +10.7
+     - 0
+     - 0
+     - 8,591 (``occ_lp``)
+     - 54.4 (``occ_lp``)
 
-``signoff.csv`` holds the figures of the clean run of commit f8d5c32 for all seven levels, written by ``signoff run --record``, and the sign-off command compares later runs with it. It is identical to the file of the d26468d run, whose rows for the six released levels are those of the release 1.2 run (commit ee050a6).
-``layout.png`` and ``layout_1200.png`` are the routed bases with their spare cells marked in blue, ``layout_eco.png`` and ``layout_eco_1200.png`` the tie-break ECOs with their new cells circled in red, ``layout_metal.png`` and ``layout_eco_metal.png`` the metal revisions with the spares that they use circled in red and their rewired nets in yellow, and ``layout_l2.png`` the two-lane derivative with its spare cells in blue, all from the f8d5c32 run.
+``signoff.csv`` holds the figures of the clean run of commit bc42f83 for all eight levels, written by ``signoff run --record``, and the sign-off command compares later runs with it. It is identical to the committed file of that commit, whose rows for the seven levels of release 1.3 are those of the f8d5c32 run and whose ``occ_lp`` rows are those of its closure run.
+``layout.png`` and ``layout_1200.png`` are the routed bases with their spare cells marked in blue, ``layout_eco.png`` and ``layout_eco_1200.png`` the tie-break ECOs with their new cells circled in red, ``layout_metal.png`` and ``layout_eco_metal.png`` the metal revisions with the spares that they use circled in red and their rewired nets in yellow, and ``layout_l2.png`` and ``layout_lp.png`` the two-lane derivative and the power revision with their spare cells in blue, all from the bc42f83 run.
 They are drawn by ``make picture-final``, ``make eco-picture`` and ``make occ_metal-picture occ_eco_metal-picture`` and reduced by ``make runs-pictures``.
-``signoff/`` holds excerpts of the f8d5c32 run for all seven levels, written by ``make excerpts``.
+``signoff/`` holds excerpts of the bc42f83 run for all eight levels, written by ``make excerpts``.

@@ -3,16 +3,16 @@
 Cerveteri-OCC is the occlusion classifier of an 8K frame-rate converter.
 From the motion estimator's four match errors and two vectors per 4x4 block it labels every block as visible, covered, uncovered or unreliable.
 It relaxes tiles of 64 x 16 blocks with a programmable smoothness penalty over 1 to 12 raster passes and streams the labels to the interpolator.
-It is one flat ASAP7 block with eleven SRAMs, released at four relaxation lanes in two speed grades of 1.0 and 1.2 GHz with about 54,000 to 55,000 placed cells, and at two lanes as the derivative `occ_l2` on a smaller die with about 33,000, all with spare cells for metal-only changes.
+It is one flat ASAP7 block with eleven SRAMs, released at four relaxation lanes in two speed grades of 1.0 and 1.2 GHz with about 54,000 to 55,000 placed cells, as the power revision `occ_lp` of the 1.0 GHz block with its SRAM clocks gated, and at two lanes as the derivative `occ_l2` on a smaller die with about 33,000, all with spare cells for metal-only changes.
 
 <img src="runs/layout.png" alt="Routed layout of the 1.0 GHz base, north up, with its spare cells in blue: the above-row store on the west edge, the eight cost banks in two columns around the lane channel, the label plane on the east edge" width="200">
 
 The specification is [doc/plan.rst](doc/plan.rst), with the ports and registers in [doc/interface.rst](doc/interface.rst), integration notes in [doc/integration.rst](doc/integration.rst) and the review table in [doc/design_review.rst](doc/design_review.rst).
 Run records and their table are in [runs/](runs/README.rst).
 
-## Release 1.3
+## Release 1.4
 
-Release 1.3 is the design at commit f8d5c32; later commits add only run records and documents. It holds seven sign-off levels, all built from the same checkout:
+Release 1.4 is the design at commit bc42f83; later commits add only run records and documents. It holds eight sign-off levels, all built from the same checkout:
 
 | Level | Clock | Lanes | What it is | INFO |
 |---|---|---|---|---|
@@ -23,42 +23,68 @@ Release 1.3 is the design at commit f8d5c32; later commits add only run records 
 | `occ_1200` | 1.2 GHz | 4 | the base laid out for a 0.833 ns core clock, with spare cells, drop-in on the released outline and pins | 0x004 |
 | `occ_eco_1200` | 1.2 GHz | 4 | the tie-break ECO on the routed `occ_1200` | 0x104 |
 | `occ_l2` | 1.0 GHz | 2 | the two-lane derivative, with the tie-break rule and STATUS.TILE_DROPPED designed in, on a die of its own (120.69 x 241.38 um) | 0x302 |
+| `occ_lp` | 1.0 GHz | 4 | the power revision: the function of `occ_eco_metal` with every SRAM clock and the rarely loaded register groups gated, drop-in on the released outline and pins | 0x304 |
 
-The six levels of release 1.2 keep their RTL, scripts and layouts, and their recorded figures are release 1.2's, row for row.
-`occ_l2` is new in this release ([doc/plan.rst](doc/plan.rst), section Two-lane derivative).
-Its sources are made from the released files by the two change patches and `LANES = 2` in its build folder, so the released RTL is unchanged, and it is not drop-in for the 1.0 GHz outline.
-Its hold is repaired after routing on the extracted layout where an end is short, which is the project's method for new layouts, and its die is a goal of its locked limits (at most 29,200 um2).
+The seven levels of release 1.3 keep their RTL, layouts and figures, and their final DEFs are byte for byte those of release 1.3.
+`occ_lp` is new in this release ([doc/plan.rst](doc/plan.rst), section Power revision of the 1.0 GHz block).
+Its sources are made from the released files in its build folder by the two change patches, the SRAM clock-gate patch and the register-group clock-gate patch, so the released RTL is unchanged.
+It draws 71.2 mW on the workload against 90.6 mW for `occ_eco_metal`, within the 76 mW goal of its locked limits, and INFO does not tell the two apart.
+Its hold is repaired after routing on the extracted layout where an end is short, as on `occ_l2`.
 
-Three things changed for every level:
+What changed for every level is only in scripts and settings whose defaults leave the released layouts as they were: the macro models moved to an include of their own so that `occ_lp` can name its bank model, a unit's spare flops take the clock gate that drives most of its registers, the spare report fails a spare flop on the gate of a macro clock pin, and the clock check lists every macro clock pin's arrival.
 
-- The SRAM model of the cost banks checks the access order that a bank's port shows (section Cost banks of [doc/interface.rst](doc/interface.rst)), so that every bench, gate-level and mutant run reports a bank read between the writes of a load ([runs/mutants_l2.rst](runs/mutants_l2.rst)).
-- Each own check records the SHA-256 of every file that it read, and `make handoff` refuses a level whose handed GDS, DEF, netlist or SPEF are not those that sign-off and the own checks read ([doc/integration.rst](doc/integration.rst), section Hand-off).
-- The hand-off folders also hold the DEF, the own checks' results and, for a base, the spare report.
-
-All seven levels are signed off.
-A clean checkout of f8d5c32, rebuilt from synthesis to GDS by `make signoff RECORD=1`, gave **SIGNOFF PASS** for all seven with the derivative's die goal in force, the project's own checks passed on all seven layouts, and `runs/signoff.csv` came out identical to release 1.2's rows and the derivative's first pass. On that build `signoff run --release` gave **SIGNOFF PASS** for each of the seven, and `make handoff` built the seven hand-off folders ([runs/release_1_3.rst](runs/release_1_3.rst)).
+All eight levels are signed off.
+A clean checkout of bc42f83, rebuilt from synthesis to GDS by `make signoff RECORD=1`, gave **SIGNOFF PASS** for all eight with `occ_lp`'s power goal and fault check in force, the project's own checks passed on all eight layouts, and the seven released levels' final DEFs and `runs/signoff.csv` rows came out identical to release 1.3's. On that build `signoff run --release` gave **SIGNOFF PASS** for each of the eight, and `make handoff` built the eight hand-off folders ([runs/release_1_4.rst](runs/release_1_4.rst)).
 Nothing stands in `signoff/pending` or `tb/pending`.
 
-<img src="runs/layout_l2.png" alt="Routed layout of the two-lane derivative, north up, with its spare cells in blue" width="120">
+<img src="runs/layout_lp.png" alt="Routed layout of the power revision, north up, with its spare cells in blue" width="200">
 
-### Spare inventory
+## Power revision `occ_lp`
 
-| | `occ` | `occ_1200` | `occ_l2` |
-|---|---|---|---|
-| Clusters | 37 | 40 | 25 |
-| Spare cells | 883 (1.64% of the cells) | 985 (1.80%) | 670 (2.02%) |
-| Spare flops, on their unit's clock branch and in a chain | 39, 2 of them on `clk_reg` | 42, 2 on `clk_reg` | 27, 2 on `clk_reg` |
-| Farthest register of a control unit (register block, ingest, sequencer, output) from a cluster | 19.6 um | 21.0 um | 20.3 um |
-| Farthest register of a lane from a cluster | 24.7 um | 26.7 um | 28.5 um |
-| Farthest cell from a cluster | 54.8 um (4 cells beyond 40 um: the clock root, two port buffers, a clock leaf) | 47.3 um (10 beyond 40 um) | 51.8 um (8 beyond 40 um) |
-| Mix per cluster | NAND2, NOR2 (two each), AND2, OR2, NAND3, NOR3, AND3, OR3, AO22, OA22, XOR2, two INVx1, BUFx8, INVx8, one SDFHx1, tie cells; more at the register block and ingest | same | same |
+`occ_lp` gates the clock of every SRAM macro by the macro's own access enable, thirteen gates in all, and the clocks of the register groups that load only now and then (staged and committed configuration, tile descriptors, relaxing penalties, above labels and label slot), seven more.
+Each SRAM gate stands at its macro as a leaf of the clock tree, with the four-drive cell.
+The level's own cost-bank model judges the first load of every buffer, which the locked model, counting its gated clock, would miss ([runs/power_revision.rst](runs/power_revision.rst)).
+
+The SRAM views charge a clock edge whatever the chip enable, so the saving that sign-off reports is the views' figure.
+A compiled SRAM with its enable low draws less than its view says, so silicon would save less.
+
+| Figure (workload run, TT) | `occ_eco_metal` | `occ_lp` |
+|---|---|---|
+| Power on the workload | 90.57 mW | 71.21 mW (goal at most 76) |
+| SRAM views | 36.51 mW | 18.81 mW |
+| SRAM, the specification's figures | 26.00 mW | 26.00 mW |
+| Flip-flops | 16.82 mW | 15.97 mW |
+| Clock tree | 5.44 mW | 4.67 mW |
+| Combinational | 5.79 mW | 5.76 mW |
+| Hold cells, inside the parts above | 0.55 mW | 0.33 mW |
+| Leakage, inside the parts above | 1.44 mW | 1.44 mW |
+| Standard-cell area | 8,516.9 um2 | 8,591.1 um2 |
+| Hold cells by cause | 3,631: scan shift 2,558, SRAM input 504, ingest port input 293, register to register 250, scan input port 19, register port input 7 | 2,377: scan shift 1,400, SRAM input 548, ingest port input 272, register to register 134, scan input port 21, register port input 1, reset port input 1 |
+| Setup at SS (func), hold at FF | +102.5 ps, +11.8 ps | +63.7 ps, +10.7 ps |
+| clk_core insertion and skew over every sink | at most 299.9 ps and 58.8 ps | at most 328.6 ps and 67.8 ps, the 13 gated macro clock pins included |
+| Static IR drop | 1.87% VDD, 2.05% VSS | 1.26% VDD, 1.14% VSS |
+
+The `occ_eco_metal` column is the release 1.3 run of commit f8d5c32, and the `occ_lp` column the release 1.4 run of commit bc42f83.
+Power by part comes from `make power-parts` on each sign-off run, the hold cells from `make hold-report`, and insertion and skew from the own clock script.
+
+## Spare inventory
+
+| | `occ` | `occ_1200` | `occ_l2` | `occ_lp` |
+|---|---|---|---|---|
+| Clusters | 37 | 40 | 25 | 40 |
+| Spare cells | 883 (1.64% of the cells) | 985 (1.80%) | 670 (2.02%) | 998 (1.83%) |
+| Spare flops, on their unit's clock branch and in a chain | 39, 2 of them on `clk_reg` | 42, 2 on `clk_reg` | 27, 2 on `clk_reg` | 42, 2 on `clk_reg`, none on the gate of a macro clock pin or of a register group |
+| Farthest register of a control unit (register block, ingest, sequencer, output) from a cluster | 19.6 um | 21.0 um | 20.3 um | 20.9 um |
+| Farthest register of a lane from a cluster | 24.7 um | 26.7 um | 28.5 um | 29.3 um |
+| Farthest cell from a cluster | 54.8 um (4 cells beyond 40 um: the clock root, two port buffers, a clock leaf) | 47.3 um (10 beyond 40 um) | 51.8 um (8 beyond 40 um) | 54.5 um (46 beyond 40 um) |
+| Mix per cluster | NAND2, NOR2 (two each), AND2, OR2, NAND3, NOR3, AND3, OR3, AO22, OA22, XOR2, two INVx1, BUFx8, INVx8, one SDFHx1, tie cells; more at the register block and ingest | same | same | same |
 
 ## Two-lane derivative `occ_l2`
 
 `occ_l2` serves a TV line at 8K and 60 frames/s or 4K and 120 frames/s, a quarter of the flagship's block rate, on a die of 120.69 x 241.38 um (29,132 um2, 2:1 at 52% starting utilization).
 Ports, registers, modes, clocks, scan and port budgets are the released block's, and INFO reads 0x302.
 Its pins lie on the released edges in regions of their own, so it does not drop into the 1.0 GHz block's place ([doc/integration.rst](doc/integration.rst), section Two-lane derivative).
-Its column in the table below comes from the release run, and [runs/release_1_3.rst](runs/release_1_3.rst) sets it beside the first pass ([runs/derivative_l2.rst](runs/derivative_l2.rst)).
+Its column in the table below comes from the release 1.4 run, which gave the figures of release 1.3, and [runs/release_1_3.rst](runs/release_1_3.rst) sets them beside the first pass ([runs/derivative_l2.rst](runs/derivative_l2.rst)).
 
 | | `occ_l2` |
 |---|---|
@@ -69,35 +95,39 @@ Its column in the table below comes from the release run, and [runs/release_1_3.
 
 ## Targets and results
 
-Figures from the clean-checkout run of commit f8d5c32, whose six released columns equal release 1.2's row for row.
+Figures from the clean-checkout run of commit bc42f83 (release 1.4), whose seven released columns equal release 1.3's and release 1.2's row for row.
 
-| Target | Specification | `occ` | `occ_eco` | `occ_metal` | `occ_eco_metal` | `occ_1200` | `occ_eco_1200` | `occ_l2` | Source |
-|---|---|---|---|---|---|---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 30 ps | 1.0 GHz, 1.2 GHz | +123.9 ps (func), +313.6 ps (shift) | +102.6 ps (func), +180.2 ps (shift) | +123.7 ps (func), +196.2 ps (shift) | +102.5 ps (func), +171.6 ps (shift) | +11.6 ps (func), +165.2 ps (shift) | +10.7 ps (func), +70.5 ps (shift) | +93.5 ps (func), +357.0 ps (shift) | sign-off |
-| Hold at SS and FF, 8 ps; FF at least 10 ps | no violation | +33.6 ps (SS), +15.3 ps (FF) | +33.6 ps (SS), +11.8 ps (FF) | +33.5 ps (SS), +15.3 ps (FF) | +33.3 ps (SS), +11.8 ps (FF) | +34.8 ps (SS), +13.7 ps (FF) | +37.2 ps (SS), +14.8 ps (FF) | +36.4 ps (SS), +11.8 ps (FF), 1,472 hold cells | sign-off |
-| Register port clock, crossings | 100 MHz asynchronous; bound 1.0 ns, 0.8 ns at 1.2 GHz | crossings listed and bounded, slack met | crossings listed and bounded, slack met | crossings listed and bounded, slack met | crossings listed and bounded, slack met | same, at 0.8 ns | same, at 0.8 ns | crossings listed and bounded, slack met | sign-off |
-| Port budgets from the mean clock arrival | ingest 400 ps, output 500 ps, register port 4.5 ns | met; port registers within 11.6 ps of the mean | met; port registers within 11.6 ps of the mean | met; port registers within 11.6 ps of the mean | met; port registers within 11.6 ps of the mean | met; port registers within 7.7 ps of the mean | met; port registers within 7.5 ps of the mean | met; port registers within 9.3 ps of the mean | sign-off |
-| Clock insertion (clk_core) | at most 350 ps | 267.6 ps mean at SS; at most 298.2 ps over every sink | 268.0 ps mean at SS; at most 299.9 ps over every sink | 267.6 ps mean at SS; at most 298.2 ps over every sink | 268.0 ps mean at SS; at most 299.9 ps over every sink | 279.2 ps mean at SS; at most 303.7 ps over every sink | 279.5 ps mean at SS; at most 303.9 ps over every sink | 242.2 ps mean at SS; at most 267.9 ps over every sink | sign-off, own clock script |
-| Clock skew (clk_core) | at most 80 ps | 20.8 ps; at most 57.1 ps over every sink | 24.0 ps; at most 58.7 ps over every sink | 20.8 ps; at most 57.1 ps over every sink | 24.0 ps; at most 58.8 ps over every sink | 18.0 ps; at most 55.5 ps over every sink | 18.0 ps; at most 55.6 ps over every sink | 17.9 ps; at most 49.9 ps over every sink | sign-off, own clock script |
-| Clock slew at TT | at most 60 ps | 27.6 ps | 37.1 ps | 27.6 ps | 37.1 ps | 27.3 ps | 33.7 ps | 30.5 ps | sign-off |
-| SLVT share | at most 28% of cells | 1.9% of 53,919 cells | 1.9% of 54,003 cells | 1.9% of 53,919 cells | 1.9% of 54,003 cells | 5.1% of 54,869 cells | 5.0% of 55,106 cells | 1.7% of 33,098 cells | own script |
-| Outline | 2:1 at 52% starting utilization; die at most 35,200 um2 (29,200 um2 at two lanes); drop-in at 1.2 GHz | die 132.57 x 265.14 um, 51.95% at the floorplan, 54.1% with spares at sign-off | die 132.57 x 265.14 um, 51.95% at the floorplan, 54.2% with spares at sign-off | die 132.57 x 265.14 um, 51.95% at the floorplan, 54.1% with spares at sign-off | die 132.57 x 265.14 um, 51.95% at the floorplan, 54.2% with spares at sign-off | die 132.57 x 265.14 um, 52.17% at the floorplan, 54.4% with spares at sign-off | die 132.57 x 265.14 um, 52.17% at the floorplan, 54.6% with spares at sign-off | die 120.69 x 241.38 um (29,132 um2, goal at most 29,200), 51.97% at the floorplan, 53.5% with spares at sign-off | sign-off, own script |
-| Pins | ingest west, output east, register port and scan south, clk_core south-west | all 297 pins on their sides | unchanged (frozen) | unchanged (frozen) | unchanged (frozen) | every pin at the released place and layer (frozen) | unchanged (frozen) | all 297 pins on their sides, in regions of their own | own script, sign-off frozen check |
-| Layers | signals on M1 to M7, M8 and M9 power | no signal above M7 | no signal above M7 | no signal above M7 | no signal above M7 | no signal above M7 | no signal above M7 | no signal above M7 | sign-off |
-| Static IR drop | at most 3% per rail; block share 2.5% at 1.0 GHz, 2.4% at 1.2 GHz | 1.87% VDD, 2.05% VSS | 1.87% VDD, 2.05% VSS | 1.87% VDD, 2.05% VSS | 1.87% VDD, 2.05% VSS | 1.41% VDD, 1.53% VSS | 1.41% VDD, 1.53% VSS | 1.48% VDD, 1.55% VSS | sign-off (estimate: SRAM power per the specification) |
-| Power and leakage on the workload | (reported) | 90.4 mW, leakage 1.44 mW | 90.6 mW, leakage 1.44 mW | 90.4 mW, leakage 1.44 mW | 90.6 mW, leakage 1.44 mW | 108.5 mW, leakage 1.46 mW | 108.6 mW, leakage 1.46 mW | 78.7 mW, leakage 1.43 mW | sign-off (estimate, TT) |
-| Throughput | at most 1,100 cycles per 4-pass tile at 4 lanes (2,200 at two lanes) | 1,040 cycles | 1,040 cycles | 1,040 cycles | 1,040 cycles | 1,040 cycles | 1,040 cycles | 2,062 cycles at two lanes (at most 2,200), 1,031 scaled to four | testbench workload run |
-| Size | about 50,000 cells | 48,709 after synthesis, 53,919 placed | 50,579 after synthesis, 54,003 placed | 48,800 after synthesis, 53,919 placed | 50,661 after synthesis, 54,003 placed | 49,450 after synthesis, 54,869 placed | 50,398 after synthesis, 55,106 placed | 30,277 after synthesis, 33,098 placed | sign-off |
-| Full scan | eight chains, chain 7 on clk_reg | 8 chains, 3,494 shift cycles | 8 chains, 3,510 shift cycles | 8 chains, 3,494 shift cycles | 8 chains, 3,510 shift cycles | 8 chains, 3,494 shift cycles | 8 chains, 3,512 shift cycles | 8 chains, 2,196 shift cycles | own scan script |
-| Reset behaviour | no control output unknown after reset | passes on the final netlist in four states | passes on the final netlist in four states | passes on the final netlist in four states | passes on the final netlist in four states | passes on the final netlist in four states | passes on the final netlist in four states | passes on the final netlist in four states | own reset script |
-| Testbench | self-checking, 12 runs | all pass on RTL and both netlists; lines and branches 100%; mutants 100% and 100% | all pass on RTL and both netlists; lines and branches 100%; mutants 100% and 100% | all pass on RTL and both netlists; lines and branches 100%; mutants 100% and 100% | all pass on RTL and both netlists; lines and branches 100%; mutants 100% and 100% | all pass on RTL and both netlists; lines and branches 100%; mutants 100% and 100% | all pass on RTL and both netlists; lines and branches 100%; mutants 100% and 100% | all pass on RTL and both netlists; lines and branches 100%; mutants 100% and 100% | sign-off |
-| DRC, LVS, routing | no error beyond a stock block's | 0 violations, 0 router markers | 0 violations, 0 router markers | 0 violations, 0 router markers | 0 violations, 0 router markers | 0 violations, 0 router markers | 0 violations, 0 router markers | 0 violations, 0 router markers | sign-off |
-| ECO | at most 500 cells added, moved or resized; SRAMs, pins and clock tree frozen; metal change: no cell changed | - | 276 added, 0 moved, 0 resized, 192 tie cells removed | 0 added, 0 moved, 0 resized, 0 removed; base layers, tree, pins and outline frozen | 0 added, 0 moved, 0 resized, 0 removed; base layers, tree, pins and outline frozen | - | 429 added, 0 moved, 0 resized, 192 tie cells removed | - | sign-off frozen check |
+| Target | Specification | `occ` | `occ_eco` | `occ_metal` | `occ_eco_metal` | `occ_1200` | `occ_eco_1200` | `occ_l2` | `occ_lp` | Source |
+|---|---|---|---|---|---|---|---|---|---|---|
+| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 30 ps | 1.0 GHz, 1.2 GHz | +123.9 ps (func), +313.6 ps (shift) | +102.6 ps (func), +180.2 ps (shift) | +123.7 ps (func), +196.2 ps (shift) | +102.5 ps (func), +171.6 ps (shift) | +11.6 ps (func), +165.2 ps (shift) | +10.7 ps (func), +70.5 ps (shift) | +93.5 ps (func), +357.0 ps (shift) | +63.7 ps (func), +283.3 ps (shift) | sign-off |
+| Hold at SS and FF, 8 ps; FF at least 10 ps | no violation | +33.6 ps (SS), +15.3 ps (FF) | +33.6 ps (SS), +11.8 ps (FF) | +33.5 ps (SS), +15.3 ps (FF) | +33.3 ps (SS), +11.8 ps (FF) | +34.8 ps (SS), +13.7 ps (FF) | +37.2 ps (SS), +14.8 ps (FF) | +36.4 ps (SS), +11.8 ps (FF), 1,472 hold cells | +31.7 ps (SS), +10.7 ps (FF), 2,377 hold cells | sign-off |
+| Register port clock, crossings | 100 MHz asynchronous; bound 1.0 ns, 0.8 ns at 1.2 GHz | crossings listed and bounded, slack met | crossings listed and bounded, slack met | crossings listed and bounded, slack met | crossings listed and bounded, slack met | same, at 0.8 ns | same, at 0.8 ns | crossings listed and bounded, slack met | crossings listed and bounded, slack met | sign-off |
+| Port budgets from the mean clock arrival | ingest 400 ps, output 500 ps, register port 4.5 ns | met; port registers within 11.6 ps of the mean | met; port registers within 11.6 ps of the mean | met; port registers within 11.6 ps of the mean | met; port registers within 11.6 ps of the mean | met; port registers within 7.7 ps of the mean | met; port registers within 7.5 ps of the mean | met; port registers within 9.3 ps of the mean | met; port registers within 7.1 ps of the mean | sign-off |
+| Clock insertion (clk_core) | at most 350 ps | 267.6 ps mean at SS; at most 298.2 ps over every sink | 268.0 ps mean at SS; at most 299.9 ps over every sink | 267.6 ps mean at SS; at most 298.2 ps over every sink | 268.0 ps mean at SS; at most 299.9 ps over every sink | 279.2 ps mean at SS; at most 303.7 ps over every sink | 279.5 ps mean at SS; at most 303.9 ps over every sink | 242.2 ps mean at SS; at most 267.9 ps over every sink | 293.9 ps mean at SS; at most 328.6 ps over every sink, the 13 gated macro clock pins included | sign-off, own clock script |
+| Clock skew (clk_core) | at most 80 ps | 20.8 ps; at most 57.1 ps over every sink | 24.0 ps; at most 58.7 ps over every sink | 20.8 ps; at most 57.1 ps over every sink | 24.0 ps; at most 58.8 ps over every sink | 18.0 ps; at most 55.5 ps over every sink | 18.0 ps; at most 55.6 ps over every sink | 17.9 ps; at most 49.9 ps over every sink | 19.6 ps; at most 67.8 ps over every sink | sign-off, own clock script |
+| Clock slew at TT | at most 60 ps | 27.6 ps | 37.1 ps | 27.6 ps | 37.1 ps | 27.3 ps | 33.7 ps | 30.5 ps | 34.0 ps | sign-off |
+| SLVT share | at most 28% of cells | 1.9% of 53,919 cells | 1.9% of 54,003 cells | 1.9% of 53,919 cells | 1.9% of 54,003 cells | 5.1% of 54,869 cells | 5.0% of 55,106 cells | 1.7% of 33,098 cells | 1.3% of 54,518 cells | own script |
+| Outline | 2:1 at 52% starting utilization; die at most 35,200 um2 (29,200 um2 at two lanes); drop-in at 1.2 GHz and for the power revision | die 132.57 x 265.14 um, 51.95% at the floorplan, 54.1% with spares at sign-off | die 132.57 x 265.14 um, 51.95% at the floorplan, 54.2% with spares at sign-off | die 132.57 x 265.14 um, 51.95% at the floorplan, 54.1% with spares at sign-off | die 132.57 x 265.14 um, 51.95% at the floorplan, 54.2% with spares at sign-off | die 132.57 x 265.14 um, 52.17% at the floorplan, 54.4% with spares at sign-off | die 132.57 x 265.14 um, 52.17% at the floorplan, 54.6% with spares at sign-off | die 120.69 x 241.38 um (29,132 um2, goal at most 29,200), 51.97% at the floorplan, 53.5% with spares at sign-off | die 132.57 x 265.14 um (drop-in), 52.56% at the floorplan, 54.4% with spares at sign-off | sign-off, own script |
+| Pins | ingest west, output east, register port and scan south, clk_core south-west | all 297 pins on their sides | unchanged (frozen) | unchanged (frozen) | unchanged (frozen) | every pin at the released place and layer (frozen) | unchanged (frozen) | all 297 pins on their sides, in regions of their own | every pin at the released place and layer (frozen) | own script, sign-off frozen check |
+| Layers | signals on M1 to M7, M8 and M9 power | no signal above M7 | no signal above M7 | no signal above M7 | no signal above M7 | no signal above M7 | no signal above M7 | no signal above M7 | no signal above M7 | sign-off |
+| Static IR drop | at most 3% per rail; block share 2.5% at 1.0 GHz, 2.4% at 1.2 GHz | 1.87% VDD, 2.05% VSS | 1.87% VDD, 2.05% VSS | 1.87% VDD, 2.05% VSS | 1.87% VDD, 2.05% VSS | 1.41% VDD, 1.53% VSS | 1.41% VDD, 1.53% VSS | 1.48% VDD, 1.55% VSS | 1.26% VDD, 1.14% VSS | sign-off (estimate: SRAM power per the specification) |
+| Power and leakage on the workload | (reported); at most 76 mW for the power revision | 90.4 mW, leakage 1.44 mW | 90.6 mW, leakage 1.44 mW | 90.4 mW, leakage 1.44 mW | 90.6 mW, leakage 1.44 mW | 108.5 mW, leakage 1.46 mW | 108.6 mW, leakage 1.46 mW | 78.7 mW, leakage 1.43 mW | 71.2 mW (goal at most 76), leakage 1.44 mW | sign-off (estimate, TT) |
+| Throughput | at most 1,100 cycles per 4-pass tile at 4 lanes (2,200 at two lanes) | 1,040 cycles | 1,040 cycles | 1,040 cycles | 1,040 cycles | 1,040 cycles | 1,040 cycles | 2,062 cycles at two lanes (at most 2,200), 1,031 scaled to four | 1,040 cycles | testbench workload run |
+| Size | about 50,000 cells | 48,709 after synthesis, 53,919 placed | 50,579 after synthesis, 54,003 placed | 48,800 after synthesis, 53,919 placed | 50,661 after synthesis, 54,003 placed | 49,450 after synthesis, 54,869 placed | 50,398 after synthesis, 55,106 placed | 30,277 after synthesis, 33,098 placed | 50,655 after synthesis, 54,518 placed | sign-off |
+| Full scan | eight chains, chain 7 on clk_reg | 8 chains, 3,494 shift cycles | 8 chains, 3,510 shift cycles | 8 chains, 3,494 shift cycles | 8 chains, 3,510 shift cycles | 8 chains, 3,494 shift cycles | 8 chains, 3,512 shift cycles | 8 chains, 2,196 shift cycles | 8 chains, 3,512 shift cycles | own scan script |
+| Reset behaviour | no control output unknown after reset | passes on the final netlist in four states | passes on the final netlist in four states | passes on the final netlist in four states | passes on the final netlist in four states | passes on the final netlist in four states | passes on the final netlist in four states | passes on the final netlist in four states | passes on the final netlist in four states | own reset script |
+| Testbench | self-checking, 12 runs | all pass on RTL and both netlists; lines and branches 100%; mutants 100% and 100% | all pass on RTL and both netlists; lines and branches 100%; mutants 100% and 100% | all pass on RTL and both netlists; lines and branches 100%; mutants 100% and 100% | all pass on RTL and both netlists; lines and branches 100%; mutants 100% and 100% | all pass on RTL and both netlists; lines and branches 100%; mutants 100% and 100% | all pass on RTL and both netlists; lines and branches 100%; mutants 100% and 100% | all pass on RTL and both netlists; lines and branches 100%; mutants 100% and 100% | all pass on RTL and both netlists; lines 100%, branches 99.6% (one branch that the committed set's clock gate makes unreachable); mutants 100% and 100% | sign-off |
+| DRC, LVS, routing | no error beyond a stock block's | 0 violations, 0 router markers | 0 violations, 0 router markers | 0 violations, 0 router markers | 0 violations, 0 router markers | 0 violations, 0 router markers | 0 violations, 0 router markers | 0 violations, 0 router markers | 0 violations, 0 router markers | sign-off |
+| ECO | at most 500 cells added, moved or resized; SRAMs, pins and clock tree frozen; metal change: no cell changed | - | 276 added, 0 moved, 0 resized, 192 tie cells removed | 0 added, 0 moved, 0 resized, 0 removed; base layers, tree, pins and outline frozen | 0 added, 0 moved, 0 resized, 0 removed; base layers, tree, pins and outline frozen | - | 429 added, 0 moved, 0 resized, 192 tie cells removed | - | - | sign-off frozen check |
 
 ## Open items and what was not checked
 
 - DRC runs on a fifth of the die's windows per run, drawn in favour of windows that hold more wires. On this release `occ_l2` ran the default draw and seeds 11 to 24 on the release build, 173 of its 325 windows (53.2%), all clean; the review's aim of 75% of its windows was not reached, because the draws overlap: the last ten seeds added 1 to 6 new windows each ([runs/release_1_3.rst](runs/release_1_3.rst)). The six released levels keep release 1.2's coverage: the two metal levels 114 of 378 windows (30.2%) and the other four the default 76 (20.1%). The router found no violation on any level.
-- The SRAMs have typical timing views only, so slack through them and the power and IR figures are estimates.
+- The SRAMs have typical timing views only, so slack through them and the power and IR figures are estimates. The views charge every clock edge whatever the chip enable, so `occ_lp`'s saving is the views' figure, and a compiled SRAM would save less.
+- `occ_lp`'s clock tree keeps 21 ps of its 350 ps insertion limit and 12 ps of its 80 ps skew limit over every sink, where the released base keeps 52 ps and 23 ps: the gated macro pins and the gates behind the ingest's own gate sit at the late end of the tree ([runs/power_revision.rst](runs/power_revision.rst)).
+- `occ_lp`'s register-group gates leave one branch of the RTL unreachable in the bench (the committed set's clock edge with neither a reset nor a commit), so its branch coverage is 99.6%.
+- `occ_lp`'s bank model arms its order check at the 256th core clock period by simulation time, from the bench's `+period_ns`. It sees only the accesses that the gates let through, so a gate that drops an access shows only as a gap in the next load, and a dropped read not at all. Reads are never judged, and a write at address 0 is always legal.
+- 46 cells of `occ_lp` stand more than 40 um from a spare cluster, against 4 in `occ`; its control-unit and lane registers keep 20.9 um and 29.3 um.
 - The limits give no budget for the scan ports; the sign-off configuration times them as the functional ports of their clock.
 - The 1.2 GHz revisions have not taken the metal-only change; they take it later by the same script.
 - The cost-bank order check in the SRAM model rests on the specification's statements and was not proved. It judges accesses from the 256th clock edge on, so a testbench that runs the block for more than 200 cycles before its first core reset has ended would report false errors, and the scan-shift simulation turns it off. An extra read that only ever meets a write, and a lost last word of a load, stay unseen ([runs/mutants_l2.rst](runs/mutants_l2.rst)).
@@ -121,14 +151,16 @@ The tools are the installed `signoff` command, which is the project's sign-off, 
 | `make final views` | clock tree, routing, GDS, and the hand-off views of the base in `build/occ/views/` (`build/occ_1200/views/`) |
 | `make eco` | the tie-break ECO on the routed base, its GDS and views in `build/eco/` (`build/eco_1200/`) |
 | `make metal` | the metal-only change on the routed `occ` and `occ_eco`, with GDS, views, the net-by-net wiring report and the mask report, in `build/metal/` and `build/eco_metal/` |
-| `make derivative-test LEVEL=occ_l2` | the two-lane derivative's unit benches and top bench on its patched sources, in four states; `LEVEL=occ_l2` builds, checks and signs off the derivative in the other targets too |
+| `make derivative-test LEVEL=occ_l2` | the two-lane derivative's unit benches and top bench on its patched sources, in four states; `LEVEL=occ_l2` builds, checks and signs off the derivative in the other targets too, and `LEVEL=occ_lp` the power revision |
+| `make lp-fault` | the power revision's first-load order fault on a copy of the project: the bench must pass clean, fail with the level's bank model and pass with the locked model |
+| `make power-parts CONFIG=occ_lp` | a sign-off run's workload power by part, with the hold cells and clock gates inside it |
 | `make hold-report` | the finished layout's hold cells by unit and cause beside the 1.0 GHz base's, and the ends whose hold slack changed most from global route to the extracted layout |
 | `make spare-report`, `make spare-trial` | the spare clusters with their distances and each spare flop's branch and chain; the change mapped onto the spares of the placed base |
-| `make signoff` | all seven levels rebuilt to GDS, then the whole sign-off of each, one after another, with its own checks; `RECORD=1` writes `runs/signoff.csv` |
-| `make signoff-release` | `signoff run --release` for each of the seven levels on the build that `make signoff` judged, in `build/signoff/release_*` |
+| `make signoff` | all eight levels rebuilt to GDS, then the whole sign-off of each, one after another, with its own checks; `RECORD=1` writes `runs/signoff.csv` |
+| `make signoff-release` | `signoff run --release` for each of the eight levels on the build that `make signoff` judged, in `build/signoff/release_*` |
 | `make handoff` | GDS, DEF, LEF, Liberty at SS and FF, netlist, SPEF, one SDC per mode, the sign-off reports and the own checks' results of each level in `build/handoff/`, refused unless that level's sign-off and own checks passed and read the same GDS, DEF, netlist and SPEF |
-| `make drc-seeds` | the DRC check at further seeds (`DRC_SEEDS`, 11 to 14 by default) for every level of one grade (or of the derivative with `LEVEL=occ_l2`), and the share of the die's windows covered after each run |
-| `make excerpts` | the report excerpts in `runs/signoff/` from the last sign-off runs of all seven levels |
+| `make drc-seeds` | the DRC check at further seeds (`DRC_SEEDS`, 11 to 14 by default) for every level of one grade (or of a derivative with `LEVEL=occ_l2` or `LEVEL=occ_lp`), and the share of the die's windows covered after each run |
+| `make excerpts` | the report excerpts in `runs/signoff/` from the last sign-off runs of all eight levels |
 | `make build/occ_1200/reports/cones_9_final.txt LEVEL=occ_1200` | the worst setup slack of each cone that limits the clock (`5_place` for the placed design) |
 | `make own-checks` | the project's own checks of the routed base: scan shift, four-state reset simulation, clock insertion and skew, SLVT share, outline and pins, each with the SHA-256 of the files that it read |
 | `python3 model/make_cases.py` | regenerates the test cases in `tests/cases/` from the reference model |
