@@ -46,7 +46,14 @@ On the same build, ``signoff run --release`` was run for each level, the command
 
 ::
 
-RELEASE_LINES
+    SIGNOFF PASS occ: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS occ_1200: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS occ_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS occ_eco_1200: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS occ_metal: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS occ_eco_metal: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS occ_l2: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS occ_lp: 31 passed; not applicable: antenna, rebuilt, levels
 
 The release bars admit nothing open, and nothing stood in ``signoff/pending`` or ``tb/pending``.
 
@@ -73,7 +80,14 @@ DRC at further seeds
 
 ::
 
-DRC_LINES
+    occ_lp: 76 windows (76 distinct), drc pass, 0 violations, 76 of 378 covered so far (20.1%)
+    drc_occ_lp_s11: 76 windows (76 distinct), drc pass, 0 violations, 118 of 378 covered so far (31.2%)
+    drc_occ_lp_s12: 76 windows (76 distinct), drc pass, 0 violations, 147 of 378 covered so far (38.9%)
+    drc_occ_lp_s13: 76 windows (76 distinct), drc pass, 0 violations, 165 of 378 covered so far (43.7%)
+    drc_occ_lp_s14: 76 windows (76 distinct), drc pass, 0 violations, 182 of 378 covered so far (48.1%)
+    together: 182 of the die's 378 windows (48.1%)
+
+All five runs passed with no violation, so 182 of ``occ_lp``'s 378 windows (48.1%) are checked clean. The router's own check, which covers the whole die, found no violation.
 
 The other levels keep the coverage that earlier releases record, and the derivative's 53.2% stays open as listed.
 

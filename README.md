@@ -122,7 +122,7 @@ Figures from the clean-checkout run of commit bc42f83 (release 1.4), whose seven
 
 ## Open items and what was not checked
 
-- DRC runs on a fifth of the die's windows per run, drawn in favour of windows that hold more wires. On this release `occ_l2` ran the default draw and seeds 11 to 24 on the release build, 173 of its 325 windows (53.2%), all clean; the review's aim of 75% of its windows was not reached, because the draws overlap: the last ten seeds added 1 to 6 new windows each ([runs/release_1_3.rst](runs/release_1_3.rst)). The six released levels keep release 1.2's coverage: the two metal levels 114 of 378 windows (30.2%) and the other four the default 76 (20.1%). The router found no violation on any level.
+- DRC runs on a fifth of the die's windows per run, drawn in favour of windows that hold more wires. On this release `occ_l2` ran the default draw and seeds 11 to 24 on the release build, 173 of its 325 windows (53.2%), all clean; the review's aim of 75% of its windows was not reached, because the draws overlap: the last ten seeds added 1 to 6 new windows each ([runs/release_1_3.rst](runs/release_1_3.rst)). `occ_lp` ran the default draw and seeds 11 to 14 on the release build, 182 of its 378 windows (48.1%), all clean ([runs/release_1_4.rst](runs/release_1_4.rst)). The six levels of release 1.2 keep its coverage: the two metal levels 114 of 378 windows (30.2%) and the other four the default 76 (20.1%). The router found no violation on any level.
 - The SRAMs have typical timing views only, so slack through them and the power and IR figures are estimates. The views charge every clock edge whatever the chip enable, so `occ_lp`'s saving is the views' figure, and a compiled SRAM would save less.
 - `occ_lp`'s clock tree keeps 21 ps of its 350 ps insertion limit and 12 ps of its 80 ps skew limit over every sink, where the released base keeps 52 ps and 23 ps: the gated macro pins and the gates behind the ingest's own gate sit at the late end of the tree ([runs/power_revision.rst](runs/power_revision.rst)).
 - `occ_lp`'s register-group gates leave one branch of the RTL unreachable in the bench (the committed set's clock edge with neither a reset nor a commit), so its branch coverage is 99.6%.
