@@ -29,6 +29,10 @@ synth: $(SYNTH_NETLIST)
 PNR_THREADS ?= 8
 PNR ?= laypnr -exit -no_splash -threads $(PNR_THREADS)
 
+# Timer settings of the router's own for the sessions that must time as
+# sign-off does: the hand-off models and the checks of the models.
+TIMER_SETUP ?= tools/timer.tcl
+
 # EQUIVALENCE
 EQUIV_NETLIST ?= $(SYNTH_NETLIST)
 EQUIV_DIR ?= build/$(LEVEL)/eqcheck/synth
