@@ -29,8 +29,8 @@ synth: $(SYNTH_NETLIST)
 PNR_THREADS ?= 8
 PNR ?= laypnr -exit -no_splash -threads $(PNR_THREADS)
 
-# Timer settings of the router's own for the sessions that must time as
-# sign-off does: the hand-off models and the checks of the models.
+# Timer settings of the router's own for the sessions that write the hand-off
+# models, which must time as sign-off does.
 TIMER_SETUP ?= tools/timer.tcl
 
 # EQUIVALENCE
