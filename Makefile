@@ -103,29 +103,31 @@ $(RESULTS)/final.gds: $(RESULTS)/final_gds.sums
 		|| { tail -n 30 $(LOGS)/gds.log; exit 1; }
 
 # HAND-OFF VIEWS
-# A timing model for each corner and an SDC for each mode, all written from the
-# sign-off's constraints.
+# The abstract and an SDC for each mode, all written from the sign-off's
+# constraints. The timing models are written at hand-off, from the parasitics
+# that sign-off extracted (flow/handoff.mk).
 VIEWS := $(RESULTS)/views
 VIEW_SCENES := ss ff
 VIEW_MODES := func shift
-VIEW_FILES := $(addprefix $(VIEWS)/$(DESIGN),.lef .v .spef $(foreach scene,$(VIEW_SCENES),_$(scene).lib) \
-	$(foreach mode,$(VIEW_MODES),_$(mode).sdc))
+VIEW_FILES := $(addprefix $(VIEWS)/$(DESIGN),.lef .v $(foreach mode,$(VIEW_MODES),_$(mode).sdc))
+VIEW_SCRIPTS := flow/views.tcl scripts/abstract_view.py
 
 # Arguments: the session environment, the views folder, the log folder.
+# write_abstract_lef blocks every layer in use over the whole die, the pins'
+# and the supply straps' layers too, so the pins are cut out of it after.
 define write_views
 	$(if $(PNR),,$(error tools/tools.mk defines no place-and-route command (PNR)))
 	@mkdir -p $(3)
-	for scene in $(VIEW_SCENES); do \
-		VIEW_SCENE=$$scene VIEWS_DIR=$(2) $(1) $(PNR) flow/views.tcl > $(3)/views_$$scene.log 2>&1 \
-			|| { tail -n 30 $(3)/views_$$scene.log; exit 1; }; \
-	done
+	VIEWS_DIR=$(2) $(1) $(PNR) flow/views.tcl > $(3)/views_abstract.log 2>&1 \
+		|| { tail -n 30 $(3)/views_abstract.log; exit 1; }
+	python3 scripts/abstract_view.py cut --lef $(2)/$(DESIGN).lef --out $(2)/$(DESIGN).lef
 	for mode in $(VIEW_MODES); do \
 		VIEW_MODE=$$mode VIEWS_DIR=$(2) $(1) SDC_FILE=constraints/$(LEVEL)_$$mode.sdc $(PNR) flow/views.tcl \
 			> $(3)/views_$$mode.log 2>&1 || { tail -n 30 $(3)/views_$$mode.log; exit 1; }; \
 	done
 endef
 
-$(RESULTS)/views.sums: $(RESULTS)/9_final.odb $(RESULTS)/final.spef $(SDC_FILES) flow/views.tcl $(FLOW_COMMON)
+$(RESULTS)/views.sums: $(RESULTS)/9_final.odb $(RESULTS)/final.spef $(SDC_FILES) $(VIEW_SCRIPTS) $(FLOW_COMMON)
 $(VIEW_FILES) &: $(RESULTS)/views.sums
 	$(call write_views,$(FLOW_ENV),$(VIEWS),$(LOGS))
 

@@ -86,10 +86,10 @@ $(ECO_RESULTS)/final.gds: $(ECO_RESULTS)/final_gds.sums
 # HAND-OFF VIEWS
 # The same sessions as the base's, on the ECO database.
 ECO_VIEWS := $(ECO_RESULTS)/views
-ECO_VIEW_FILES := $(addprefix $(ECO_VIEWS)/$(DESIGN),.lef .v .spef $(foreach scene,$(VIEW_SCENES),_$(scene).lib) \
-	$(foreach mode,$(VIEW_MODES),_$(mode).sdc))
+ECO_VIEW_FILES := $(addprefix $(ECO_VIEWS)/$(DESIGN),.lef .v $(foreach mode,$(VIEW_MODES),_$(mode).sdc))
 
-$(ECO_RESULTS)/views.sums: $(ECO_RESULTS)/9_final.odb $(ECO_RESULTS)/final.spef $(SDC_FILES) flow/views.tcl $(FLOW_COMMON)
+$(ECO_RESULTS)/views.sums: $(ECO_RESULTS)/9_final.odb $(ECO_RESULTS)/final.spef $(SDC_FILES) $(VIEW_SCRIPTS) \
+	$(FLOW_COMMON)
 $(ECO_VIEW_FILES) &: $(ECO_RESULTS)/views.sums
 	$(call write_views,$(ECO_ENV),$(ECO_VIEWS),$(ECO_LOGS))
 

@@ -62,10 +62,9 @@ $(2)/final.gds: $(2)/final_gds.sums
 		|| { tail -n 30 $(2)/logs/gds.log; exit 1; }
 
 # HAND-OFF VIEWS
-$(1)_VIEW_FILES := $$(addprefix $(2)/views/$$(DESIGN),.lef .v .spef $$(foreach scene,$$(VIEW_SCENES),_$$(scene).lib) \
-	$$(foreach mode,$$(VIEW_MODES),_$$(mode).sdc))
+$(1)_VIEW_FILES := $$(addprefix $(2)/views/$$(DESIGN),.lef .v $$(foreach mode,$$(VIEW_MODES),_$$(mode).sdc))
 
-$(2)/views.sums: $(2)/9_final.odb $(2)/final.spef $$(SDC_FILES) flow/views.tcl $$(FLOW_COMMON)
+$(2)/views.sums: $(2)/9_final.odb $(2)/final.spef $$(SDC_FILES) $$(VIEW_SCRIPTS) $$(FLOW_COMMON)
 $$($(1)_VIEW_FILES) &: $(2)/views.sums
 	$$(call write_views,$$(call METAL_ROUTE_ENV,$(2)),$(2)/views,$(2)/logs)
 

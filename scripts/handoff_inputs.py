@@ -122,6 +122,7 @@ def main():
     for role in ("gds", "layout", "netlist", "spef"):
         parser.add_argument(f"--{role}", required=True, help=f"built {role}")
         parser.add_argument(f"--handed-{role}", required=True, help=f"handed {role}")
+    parser.add_argument("--signoff-spef", required=True, help="parasitics that sign-off extracted")
     arguments = parser.parse_args()
 
     problems = []
@@ -131,10 +132,21 @@ def main():
         path = getattr(arguments, role)
         built[role] = {"path": path, "sha256": file_sum(path, problems, f"the built {role}")}
         copy = getattr(arguments, f"handed_{role}")
+        if role == "spef":
+            continue
         handed[role] = {"path": copy, "sha256": file_sum(copy, problems, f"the handed {role}")}
         if None not in (built[role]["sha256"], handed[role]["sha256"]) \
                 and built[role]["sha256"] != handed[role]["sha256"]:
             problems.append(f"the handed {copy} differs from {path}")
+
+    # The handed parasitics are sign-off's own, from which the models were
+    # written; the own clock check times the layout flow's extraction.
+    extracted = file_sum(arguments.signoff_spef, problems, "sign-off's parasitics")
+    handed_spef = file_sum(arguments.handed_spef, problems, "the handed spef")
+    if None not in (extracted, handed_spef) and extracted != handed_spef:
+        problems.append(f"the handed {arguments.handed_spef} differs from {arguments.signoff_spef}")
+    if Path(arguments.signoff_spef).resolve().parent.parent != Path(arguments.signoff).resolve().parent:
+        problems.append(f"{arguments.signoff_spef} is not of the sign-off run {arguments.signoff}")
 
     check_signoff(arguments.signoff, built, handed, problems)
     checks = check_own(arguments.own_checks, built, handed, problems)
@@ -150,8 +162,8 @@ def main():
         print(f"handoff: {arguments.level} refused, {len(problems)} problems")
         return 1
     spares = ", the spare report" if arguments.spares else ""
-    print(f"handoff: {arguments.level}: the handed GDS, DEF, netlist and SPEF are the files that sign-off, "
-          f"{checks} own checks{spares} read")
+    print(f"handoff: {arguments.level}: the handed GDS, DEF and netlist are the files that sign-off, "
+          f"{checks} own checks{spares} read, and the handed SPEF is sign-off's extraction")
     return 0
 
 

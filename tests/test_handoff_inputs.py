@@ -27,7 +27,10 @@ def level(tmp_path):
 
     report = {"verdict": "PASS", "inputs": {str(built / name): digest(built / name)
                                              for name in ("final.gds", "final.def")}}
-    (tmp_path / "report.json").write_text(json.dumps(report))
+    run = tmp_path / "signoff"
+    (run / "parasitics").mkdir(parents=True)
+    (run / "report.json").write_text(json.dumps(report))
+    (run / "parasitics" / "SS.spef").write_text("sign-off's parasitics\n")
 
     def reads(*roles):
         paths = {"netlist": built / "final.v", "spef": built / "final.spef", "layout": built / "final.def",
@@ -48,8 +51,10 @@ def level(tmp_path):
     handed_names = {"gds": "occ.gds", "layout": "occ.def", "netlist": "occ.v", "spef": "occ.spef"}
     for role, name in files.items():
         shutil.copy(built / name, handed / handed_names[role])
-    arguments = ["--level", "test", "--signoff", tmp_path / "report.json", "--own-checks", tmp_path / "results.json",
-                 "--spares", tmp_path / "spares.rpt", "--database", database, "--views-sums", tmp_path / "views.sums"]
+    shutil.copy(run / "parasitics" / "SS.spef", handed / "occ.spef")
+    arguments = ["--level", "test", "--signoff", run / "report.json", "--own-checks", tmp_path / "results.json",
+                 "--spares", tmp_path / "spares.rpt", "--database", database, "--views-sums", tmp_path / "views.sums",
+                 "--signoff-spef", run / "parasitics" / "SS.spef"]
     for role in files:
         arguments += [f"--{role}", built / files[role], f"--handed-{role}", handed / handed_names[role]]
     return built, handed, arguments
@@ -66,6 +71,26 @@ def test_agreeing_files_pass(tmp_path):
     code, output = check(arguments)
     assert code == 0, output
     assert "3 own checks, the spare report read" in output
+    assert "the handed SPEF is sign-off's extraction" in output
+
+
+def test_layout_flow_parasitics_are_refused(tmp_path):
+    built, handed, arguments = level(tmp_path)
+    shutil.copy(built / "final.spef", handed / "occ.spef")
+    code, output = check(arguments)
+    assert code == 1, output
+    assert "occ.spef differs from" in output
+
+
+def test_parasitics_of_another_run_are_refused(tmp_path):
+    _, handed, arguments = level(tmp_path)
+    other = tmp_path / "other" / "parasitics"
+    other.mkdir(parents=True)
+    shutil.copy(handed / "occ.spef", other / "SS.spef")
+    arguments[arguments.index("--signoff-spef") + 1] = other / "SS.spef"
+    code, output = check(arguments)
+    assert code == 1, output
+    assert "is not of the sign-off run" in output
 
 
 def test_layout_touched_after_the_checks_is_refused(tmp_path):
@@ -114,7 +139,7 @@ def test_own_check_without_reads_is_refused(tmp_path):
 
 def test_failed_signoff_is_refused(tmp_path):
     _, _, arguments = level(tmp_path)
-    report_path = tmp_path / "report.json"
+    report_path = tmp_path / "signoff" / "report.json"
     report = json.loads(report_path.read_text())
     report["verdict"] = "FAIL"
     report_path.write_text(json.dumps(report))
