@@ -1,6 +1,7 @@
 # HAND-OFF
 # A revision is handed off only from a sign-off run and own checks that passed
-# and read the same GDS, DEF, netlist and SPEF as are handed.
+# and read the same GDS, DEF and netlist as are handed, with sign-off's own
+# extraction as its SPEF and views that pass both view checks.
 HANDOFF ?= build/handoff
 MODELS ?= $(HANDOFF)/models
 SIGNOFF_RUNS ?= build/signoff
