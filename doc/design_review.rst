@@ -291,3 +291,74 @@ The review of release 1.3 read its run records, documents and Makefile and found
      - F2 stays open as listed, and only ``occ_lp``'s own seeds were run in this release.
      - ``make drc-seeds LEVEL=occ_lp`` (run record ``runs/release_1_4.rst``)
 
+
+Hand-off views
+--------------
+
+The plan's section on checking the hand-off views against the layout was reviewed against the model and abstract writers' output before any check was written.
+It found the five items H1 to H5, which the checks of release 1.5 follow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - H1
+     - High
+     - A model holds no on-chip variation, and no single derate on a model arc can late-derate the data and early-derate the clock. Compared with the flat run under the sign-off derates, a correct model fails by up to 26 ps, and comparing without derates on the flat side alone approves a model that is optimistic against sign-off.
+     - The model is compared with the flat timing without derates. A second flat run with the sign-off derates gives each port's variation margin at SS and FF, which the integration notes publish as the margin that the chip adds. The router's writer had put the derates into the input checks but not into the clock-to-output arcs, so the models are now written from constraints without derates.
+     - The comparison in each level's ``reports/models.txt``, and the margin table of the integration notes (section Hand-off)
+   * - H2
+     - High
+     - A writer that keeps only the latest clock-to-output of an output with several driving registers makes the FF model optimistic for hold on ``s_axis_tready``, ``m_axis_tvalid`` and ``reg_ack``.
+     - The FF model must carry the earliest clock-to-output of every output and the SS model the latest. The router's writer puts the earliest path into a timing group of its own, and the check compares hold at FF on each output. OpenSTA's writer, tried on ``occ_l2``, kept the latest path and gave ``s_axis_tready`` 77 ps of hold it does not have.
+     - The hold comparison of the three outputs by name in each ``reports/models.txt``; the bad FF model ``tests/cases/handoff_views/occ_ff_latest.lib`` fails in ``make test``
+   * - H3
+     - Medium
+     - Sign-off bounds the reset ports without clock latency and never checks their hold, while the model keeps an ordinary setup arc with the insertion subtracted. The two differ by about the insertion.
+     - ``rst_core_n`` and ``rst_reg_n`` are listed as not compared, with each port's delay to its first synchronizer stage at SS and FF against the bound. The register port's crossings are listed the same way. The integration notes tell the chip to time the resets as asynchronous inputs.
+     - The list in each ``reports/models.txt``
+   * - H4
+     - Medium
+     - The models have no input-transition tables and were written at 0 ps, while the clock root buffer's delay moves by 4 to 5 ps between 5 and 20 ps of transition.
+     - The models are written with every input at 20 ps (``set_input_transition`` in place of the driving cell), which the integration notes state as a condition of use, and the check drives every input at 20 ps. No slower transition is compared.
+     - The comparison of every level at 20 ps
+   * - H5
+     - High
+     - ``write_abstract_lef -bloat_occupied_layers`` blocks every layer in use over the whole die, so every pin and both supply straps lie under an obstruction on their own layer. None of the planned bad inputs would show it.
+     - After writing, ``scripts/abstract_view.py cut`` removes each pin shape and its way to the die edge, and each supply shape, from the obstructions of its layer. The check fails any obstruction over a pin shape on the pin's layer and any signal pin without a clear way to the edge.
+     - The abstract check of every level (``reports/abstract.txt``); the uncut and one-pin-covered LEF cases fail in ``make test``
+
+Release 1.4
+-----------
+
+The review of release 1.4 read its run records, the README, the ``occ_lp`` layout picture and report excerpts, the new sign-off configuration and the integration notes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - W1
+     - High
+     - No run compared the hand-off Liberty models and LEF with the layout, and the integration notes said "Not checked" for both.
+     - The model and abstract checks of release 1.5 (H1 to H5) run in ``make handoff`` for every level and refuse a level whose views fail.
+     - ``reports/models.txt`` and ``reports/abstract.txt`` of each hand-off folder, and the release record ``runs/release_1_5.rst``
+   * - W2
+     - Medium
+     - Sign-off reports antenna, rebuilt and levels as not applicable on every level, frozen on ``occ`` and ``occ_l2``, and faults on the seven levels without a planted fault, and the README did not say so.
+     - The README's open items list each check that is not applicable, with its reason.
+     - The README
+   * - W3
+     - Low
+     - The integration notes' list of hand-off folders left out ``occ_lp``.
+     - The list names all eight folders.
+     - The integration notes, section Hand-off

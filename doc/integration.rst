@@ -258,17 +258,17 @@ The specification's SRAM figures stay in the count and in the IR analysis.
 Hand-off
 ========
 
-Each level is handed over as one folder in ``build/handoff/``, named after the level (``occ``, ``occ_eco``, ``occ_metal``, ``occ_eco_metal``, ``occ_1200``, ``occ_eco_1200`` and ``occ_l2``), which ``make handoff`` assembles.
+Each level is handed over as one folder in ``build/handoff/``, named after the level (``occ``, ``occ_eco``, ``occ_metal``, ``occ_eco_metal``, ``occ_1200``, ``occ_eco_1200``, ``occ_l2`` and ``occ_lp``), which ``make handoff`` assembles.
 The cell is called ``occ`` in each, and a MANIFEST lists every file with its SHA-256.
 
-A folder is written only when the level's last sign-off run passed and every own check passed, and when the handed GDS, DEF, netlist and SPEF are byte for byte the files that they read.
+A folder is written only when the level's last sign-off run passed, every own check passed, the handed GDS, DEF and netlist are byte for byte the files that they read, and both view checks below pass.
 Each own check records the SHA-256 of every file it reads and fails if one changes while it runs, and the spare report names the SHA-256 of the routed database that it read.
-The hand-off compares the handed GDS and DEF with the sums in the sign-off report, the handed DEF, netlist and SPEF with the sums that the own checks recorded, every file an own check read with its present content, and, on a base level, the database of the spare report with the one that the views were written from.
-Any difference refuses the level and removes its folder, and ``reports/inputs.txt`` gives the result.
+The hand-off compares the handed GDS and DEF with the sums in the sign-off report, the handed DEF and netlist with the sums that the own checks recorded, every file an own check read with its present content, the handed SPEF with the extraction of the same sign-off run, and, on a base level, the database of the spare report with the one that the views were written from.
+Any difference or failed check refuses the level and removes its folder, and ``reports/inputs.txt``, ``reports/models.txt`` and ``reports/abstract.txt`` give the results.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 40 34
+   :widths: 22 38 40
 
    * - File
      - Contents
@@ -280,17 +280,17 @@ Any difference refuses the level and removes its folder, and ``reports/inputs.tx
      - The routed layout that the GDS was streamed from
      - Sign-off, and the own outline and pin check
    * - ``occ.lef``
-     - Abstract with the pins, and every layer in use blocked over the die
-     - Not checked itself. It is written from the database whose DEF sign-off judged, and the own outline script checks the pins on that DEF
+     - Abstract with the pins and the supply straps, and every layer in use blocked over the die except the pin and strap shapes and each pin's way to the die edge
+     - The abstract check: SIZE equal to the DEF's die, every pin equal to its DEF pin in name, direction, use, layer and rectangle (exactly, in database units), VDD and VSS with shapes on M8 and M9, an obstruction on every routing layer that the layout uses, none over a pin or strap shape on its own layer, and a clear way from every signal pin to the die edge
    * - ``occ_ss.lib``, ``occ_ff.lib``
-     - Timing models in functional mode at SS (0.63 V, 100 C) and FF (0.77 V, 0 C)
-     - Not checked
+     - Timing models in functional mode at SS (0.63 V, 100 C) and FF (0.77 V, 0 C), written with every input at 20 ps and without derates. The FF model carries the earliest clock-to-output of every output, the SS model the latest
+     - The model check: each data port's setup slack on the SS model and hold slack on the FF model within 5 ps of the flat timing of ``occ.v`` with ``occ.spef``, at the stated loads and at 20 fF on every output, under the chip constraints below. The flat timing with the sign-off constraints is within 2 ps of every worst slack in the sign-off report. Pin names and directions equal the netlist's, the LEF's and the DEF's, and each input's capacitance is within 10% of its extracted load
    * - ``occ.v``
      - Routed netlist, fill and tap cells included
      - The own scan shift, reset and SLVT checks and the own clock script simulate or read this file. Sign-off's equivalence checks prove the netlist that it takes from the same layout
    * - ``occ.spef``
-     - Parasitics extracted at the end of the layout flow
-     - The own clock script times the tree with it. Sign-off extracts its own
+     - The parasitics that sign-off extracted from the judged layout (one extraction serves SS, TT and FF)
+     - The hand-off compares it with the sign-off run's file. The models and their check are timed with it. The own clock script times the layout flow's own extraction, which has 10% more wire capacitance
    * - ``occ_func.sdc``, ``occ_shift.sdc``
      - The constraints of each mode as the timer holds them, in plain SDC
      - The hand-off target, as described below. Sign-off times the committed constraints that they are written from
@@ -309,15 +309,40 @@ Any difference refuses the level and removes its folder, and ``reports/inputs.tx
    * - ``reports/own_checks.txt``, ``reports/spares.rpt``
      - The own checks' results with the SHA-256 of each file that they read, and on a base level the spare clusters, their distances and each spare flop's branch and chain
      - The own checks
+   * - ``reports/models.txt``, ``reports/abstract.txt``
+     - The model check, with every port's flat and model slack, its variation margin and the ports not compared, and the abstract check
+     - The hand-off target
    * - ``reports/inputs.txt``
      - The comparison of the handed files with those that sign-off and the own checks read
      - The hand-off target
 
-The timing models are written one corner a session, because with both corners loaded the fast model would take the slow clock-to-output and hide hold misses at the top.
-They come from the functional constraints without the ``set_driving_cell`` lines, since the model would count the clock port's driving cell into every arc.
-``scan_en`` and ``scan_mode`` are held at 0, so they have no arcs, and scan is timed with the netlist, the SPEF and ``occ_shift.sdc``.
-The model writer leaves out exceptions with ``-through`` or ``-to``.
-Here these are the register port's crossings, which run between registers inside the block and have no arc in the model.
+Using the timing models
+-----------------------
+
+The models are written one corner a session, because with both corners loaded the fast model would take the slow clock-to-output and hide hold misses at the top.
+They come from the functional sign-off constraints and sign-off's parasitics, with every input at 20 ps in place of the driving cell, which the model would count into every arc, and without the derates, which the writer would put into the input checks but not into the clock-to-output arcs.
+The writer leaves out exceptions with ``-through`` or ``-to``, which here are the register port's crossings.
+
+The models stand for the block as the chip sees it at its ports, with the clocks defined at ``clk_core`` and ``clk_reg`` and every arc counting the block's own clock tree.
+The chip must use them under these conditions:
+
+* Every input is driven at 20 ps. The models have no input-transition tables, and the clock root buffer alone moves by 4 to 5 ps between 5 and 20 ps of transition.
+* The models hold no on-chip variation. The chip adds each port's variation margin from the table below (setup at SS, hold at FF) on top of its own derates of the paths outside the block.
+* ``s_axis_tready``, ``m_axis_tvalid`` and ``reg_ack`` are driven by several registers. Hold must be timed with the FF model, whose arcs carry the earliest of them.
+* ``rst_core_n`` and ``rst_reg_n`` are asynchronous and must be timed as such. Inside the block each reaches only the first stage of its synchronizer, within the one-cycle bound that sign-off holds (the delays are in each ``reports/models.txt``), and their model arcs are not to be used.
+* ``scan_en`` and ``scan_mode`` are held at 0 and have no arcs. Scan is timed with the netlist, the SPEF and ``occ_shift.sdc``.
+* The register port's crossings run between registers inside the block and have no arc.
+
+The model check times both sides in OpenSTA, as sign-off does, under the constraints in ``flow/chip_ports.sdc``: the two clocks at their ports with no latency, the port budgets of the specification counted from those clocks (ingest 400 ps, label output 500 ps, register port 4.5 ns, the scan ports with their clock's budget), every input at 20 ps and the stated output loads.
+Slacks under these constraints count from the clock at the block's port, so an output path shows the block's whole insertion, and the real margin at the chip depends on the chip's own tree to this port and to its registers.
+
+The variation margin is the flat slack without derates less the flat slack with the sign-off derates (5% on cells and wires, 10% on the SRAMs), in ps.
+Each entry gives setup at SS and then hold at FF, and an output shows both.
+
+.. include:: port_margins.rst
+
+Mode constraints
+----------------
 
 Each SDC is written from a session that read that mode's committed constraints on the final database, with the clock tree built, the parasitics loaded and SS and FF loaded together.
 The port budgets therefore count from a reference pin, the register nearest the mean clock arrival at both corners, and the file sources nothing.
@@ -329,8 +354,8 @@ The hand-off target fails if an SDC sources another file, if ``occ_func.sdc`` do
 What was not checked
 --------------------
 
-* The timing models and the LEF are not compared with the signed-off layout by any check, as the table shows. The netlist and SPEF are the files that the own checks read, but no check compares them with sign-off's own extraction.
-* There is no model at TT and none of shift mode.
+* There is no model at TT and none of shift mode, and the model check runs at one input transition only.
 * The SRAMs have typical timing views only. They carry a 10% derate at every corner, so slack on paths through them is an estimate, and their power, and with it the IR drop, is an estimate too.
 * IR drop is static and assumes ideal supplies at the block's M9 pins, so the SoC's own 0.5% must be shown at the top.
 * The own checks read the DEF, netlist and SPEF, not the GDS. The GDS is tied to the DEF by sign-off, which judges both.
+* The abstract check compares the LEF with the DEF, not with the GDS, and does not judge whether a chip router reaches each pin.

@@ -1006,3 +1006,37 @@ Static IR drop, worse rail                2.05%                  1.26%
 ========================================  =====================  ======================
 
 The ``occ_lp`` figures are those of the release 1.4 run and ``occ_eco_metal``'s those of release 1.3.
+
+Hand-off views checked against the layout
+=========================================
+
+Chip integration places the block by its LEF abstract and times the chip with its Liberty models, so from release 1.5 on each level's views are checked against its signed-off layout before they are handed over.
+The layout does not change, and every final DEF stays that of release 1.4.
+
+Model check
+-----------
+
+Each model is compared with the flat timing of the handed netlist and SPEF under the constraints that a chip would give at the block's ports (``flow/chip_ports.sdc``): the clocks at ``clk_core`` and ``clk_reg`` with no latency of their own, the specification's port budgets counted from them, every input at 20 ps and the stated output loads.
+The check takes each data port's setup slack on the SS model and hold slack on the FF model, outputs also at 20 fF, and fails a difference over 5 ps.
+The flat side is held to sign-off: with the sign-off constraints and derates it must give every worst setup and hold slack of the sign-off report, both modes at SS and FF, within 2 ps.
+Pin names and directions must equal the netlist's, the LEF's and the DEF's, and each input's capacitance must lie within 10% of its extracted load.
+
+The models hold no on-chip variation and no input-transition tables, so they are written without derates and at the one transition that the chip must then drive.
+A second flat run with the sign-off derates gives each port's variation margin at SS and FF, which the integration notes publish for the chip to add.
+The FF model, which the chip uses for hold, carries the earliest clock-to-output of each output and the SS model the latest.
+The resets and the register port's crossings, which sign-off bounds without clock latency, are listed with their delays and not compared.
+
+Three things follow from holding the flat side to sign-off.
+The handed SPEF and the models come from sign-off's own extraction of the judged layout, since the layout flow's extraction has 10% more wire capacitance.
+Both sides are timed in OpenSTA, as sign-off times them, and the flat side reads the sequential libraries with the clock gates' edge condition taken off, so that the gated registers are timed in shift mode as sign-off times them.
+The sessions that write the models time the inputs of a gate one by one, as sign-off's timer does.
+
+Abstract check
+--------------
+
+The abstract must have the die's size, every pin of the DEF with the same name, direction, use, layer and rectangle, VDD and VSS with their straps on M8 and M9, and an obstruction on every routing layer that the layout uses.
+No obstruction may cover a pin or strap shape on its own layer, and each signal pin needs a clear way to the die edge.
+The writer blocks each layer in use over the whole die, so a step after writing cuts the pin and strap shapes and each pin's way to the edge out of the obstructions.
+
+Both checks run in ``make handoff`` and refuse a level whose views fail, and each is seen to fail on small cases in ``make test``.
+The run record ``runs/handoff_views.rst`` gives what the first comparison showed and each fix.

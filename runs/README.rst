@@ -369,7 +369,28 @@ Overflow is global-route overflow and DRC the router's markers.
      - 8,591 (``occ_lp``)
      - 54.4 (``occ_lp``)
 
-``signoff.csv`` holds the figures of the clean run of commit bc42f83 for all eight levels, written by ``signoff run --record``, and the sign-off command compares later runs with it. It is identical to the committed file of that commit, whose rows for the seven levels of release 1.3 are those of the f8d5c32 run and whose ``occ_lp`` rows are those of its closure run.
+   * - Hand-off views on the release 1.4 build, first comparisons and fixes
+     - `handoff_views.rst <handoff_views.rst>`_
+     - hand-off view checks (models and abstract), all eight levels
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - Clean checkout of ffa39ab, all eight levels
+     - `release_1_5.rst <release_1_5.rst>`_
+     - sign-off and release sign-off (SIGNOFF PASS, own checks pass, hand-off with both view checks)
+     - +123.9, +102.6, +123.7, +102.5, +11.6, +10.7, +93.5, +63.7
+     - 0
+     - +15.3, +11.8, +15.3, +11.8, +13.7, +14.8, +11.8, +10.7
+     - 0
+     - 0
+     - 8,591 (``occ_lp``)
+     - 54.4 (``occ_lp``)
+
+``signoff.csv`` holds the figures of the clean run of commit bc42f83 for all eight levels, written by ``signoff run --record``, and the sign-off command compares later runs with it. It is identical to the committed file of that commit, whose rows for the seven levels of release 1.3 are those of the f8d5c32 run and whose ``occ_lp`` rows are those of its closure run. The clean run of ffa39ab (release 1.5) wrote it again byte for byte.
 ``layout.png`` and ``layout_1200.png`` are the routed bases with their spare cells marked in blue, ``layout_eco.png`` and ``layout_eco_1200.png`` the tie-break ECOs with their new cells circled in red, ``layout_metal.png`` and ``layout_eco_metal.png`` the metal revisions with the spares that they use circled in red and their rewired nets in yellow, and ``layout_l2.png`` and ``layout_lp.png`` the two-lane derivative and the power revision with their spare cells in blue, all from the bc42f83 run.
 They are drawn by ``make picture-final``, ``make eco-picture`` and ``make occ_metal-picture occ_eco_metal-picture`` and reduced by ``make runs-pictures``.
-``signoff/`` holds excerpts of the bc42f83 run for all eight levels, written by ``make excerpts``.
+``signoff/`` holds excerpts of the ffa39ab run for all eight levels, written by ``make excerpts``; its layouts are those of the bc42f83 run, which the pictures show.

@@ -10,9 +10,9 @@ It is one flat ASAP7 block with eleven SRAMs, released at four relaxation lanes 
 The specification is [doc/plan.rst](doc/plan.rst), with the ports and registers in [doc/interface.rst](doc/interface.rst), integration notes in [doc/integration.rst](doc/integration.rst) and the review table in [doc/design_review.rst](doc/design_review.rst).
 Run records and their table are in [runs/](runs/README.rst).
 
-## Release 1.4
+## Release 1.5
 
-Release 1.4 is the design at commit bc42f83; later commits add only run records and documents. It holds eight sign-off levels, all built from the same checkout:
+Release 1.5 is the design at commit ffa39ab; later commits add only run records and documents. It holds the eight sign-off levels of release 1.4, all built from the same checkout:
 
 | Level | Clock | Lanes | What it is | INFO |
 |---|---|---|---|---|
@@ -25,16 +25,36 @@ Release 1.4 is the design at commit bc42f83; later commits add only run records 
 | `occ_l2` | 1.0 GHz | 2 | the two-lane derivative, with the tie-break rule and STATUS.TILE_DROPPED designed in, on a die of its own (120.69 x 241.38 um) | 0x302 |
 | `occ_lp` | 1.0 GHz | 4 | the power revision: the function of `occ_eco_metal` with every SRAM clock and the rarely loaded register groups gated, drop-in on the released outline and pins | 0x304 |
 
-The seven levels of release 1.3 keep their RTL, layouts and figures, and their final DEFs are byte for byte those of release 1.3.
-`occ_lp` is new in this release ([doc/plan.rst](doc/plan.rst), section Power revision of the 1.0 GHz block).
-Its sources are made from the released files in its build folder by the two change patches, the SRAM clock-gate patch and the register-group clock-gate patch, so the released RTL is unchanged.
-It draws 71.2 mW on the workload against 90.6 mW for `occ_eco_metal`, within the 76 mW goal of its locked limits, and INFO does not tell the two apart.
-Its hold is repaired after routing on the extracted layout where an end is short, as on `occ_l2`.
+Every level keeps its RTL, layout and figures, and every final DEF is byte for byte that of release 1.4.
+This release checks the hand-off views against the layout, which no run did before ([doc/integration.rst](doc/integration.rst), section Hand-off; [runs/handoff_views.rst](runs/handoff_views.rst)).
+`make handoff` now refuses a level whose views fail either check:
 
-What changed for every level is only in scripts and settings whose defaults leave the released layouts as they were: the macro models moved to an include of their own so that `occ_lp` can name its bank model, a unit's spare flops take the clock gate that drives most of its registers, the spare report fails a spare flop on the gate of a macro clock pin, and the clock check lists every macro clock pin's arrival.
+- The model check times the handed netlist with the handed SPEF (flat) and a wrapper of each Liberty model under the same chip-side constraints, with the clocks at the ports, the specification's port budgets counted from them, every input at 20 ps and the stated output loads, and compares each data port's setup slack at SS and hold slack at FF. Outputs are compared at a 20 fF load too. A difference over 5 ps fails. The flat timing with the sign-off constraints must give every worst slack of the sign-off report within 2 ps, and pin names, directions and input capacitance must agree with the netlist, the LEF and the DEF.
+- The abstract check holds the LEF to the routed DEF: size, every pin's name, direction, use, layer and rectangle, the supply straps on M8 and M9, an obstruction on every routing layer in use, none over a pin or strap shape, and a clear way from every signal pin to the die edge.
+
+The views are written differently, and each change is stated in the integration notes:
+
+- The SPEF in each folder is the extraction of the sign-off run that judged the layout, and the models are written from it. The layout flow's own extraction, which the own clock script still times, has 10% more wire capacitance and left the flat worst setup 10 ps short of sign-off's.
+- The models are written from the functional sign-off constraints without derates and with every input at 20 ps. The writer had put the derates into the input checks (up to 26 ps) but not into the clock-to-output arcs. The chip adds each port's variation margin, which the integration notes tabulate.
+- The sessions that write the models time the inputs of a gate one by one, as sign-off does, and both sides of the check are timed in OpenSTA, as sign-off times.
+- The abstract's obstructions are cut around every pin and strap shape and each pin's way to the edge. As written, every layer in use was blocked over the whole die, pins and straps included.
+
+| Level | Flat against sign-off, worst | Model against flat, setup at SS | Model against flat, hold at FF | Ports not compared | Abstract |
+|---|---|---|---|---|---|
+| `occ` | 0.2 ps | -0.62 ps (`m_axis_tdata[56]`, 20 fF) | -0.24 ps (`m_axis_tdata[56]`, 20 fF) | 8 listed, 54 with no path | pass |
+| `occ_eco` | 0.2 ps | -0.62 ps (`m_axis_tdata[56]`, 20 fF) | -0.24 ps (`m_axis_tdata[56]`, 20 fF) | 8 listed, 54 with no path | pass |
+| `occ_metal` | 0.1 ps | -0.62 ps (`m_axis_tdata[56]`, 20 fF) | -0.24 ps (`m_axis_tdata[56]`, 20 fF) | 8 listed, 54 with no path | pass |
+| `occ_eco_metal` | 0.5 ps | -0.62 ps (`m_axis_tdata[56]`, 20 fF) | -0.24 ps (`m_axis_tdata[56]`, 20 fF) | 8 listed, 54 with no path | pass |
+| `occ_1200` | 0.7 ps | +0.65 ps (`reg_rdata[17]`, 20 fF) | -1.00 ps (`reg_rdata[17]`, 20 fF) | 8 listed, 54 with no path | pass |
+| `occ_eco_1200` | 0.5 ps | +0.66 ps (`reg_rdata[17]`, 20 fF) | -1.00 ps (`reg_rdata[17]`, 20 fF) | 8 listed, 54 with no path | pass |
+| `occ_l2` | 0.2 ps | +0.74 ps (`reg_rdata[11]`, 20 fF) | -0.94 ps (`reg_rdata[11]`, 20 fF) | 8 listed, 54 with no path | pass |
+| `occ_lp` | 0.2 ps | +0.97 ps (`reg_ack`, 20 fF) | -0.27 ps (`scan_out[6]`, 20 fF) | 8 listed, 54 with no path | pass |
+
+The eight listed ports are the two clocks, whose latency the arcs carry; `scan_mode` and `scan_en`, held at 0 in functional mode; the resets `rst_core_n` and `rst_reg_n`, which sign-off bounds without clock latency and the chip must time as asynchronous inputs (each reaches its first synchronizer stage in at most 70 ps at SS, against a bound of one core cycle); and, listed the same way, the register port's crossings inside the block. The 54 ports with no path on either side are the unused data bits `s_axis_tdata[127:76]` and `reg_addr[1:0]`.
+The tolerances are 5 ps per port and 2 ps against sign-off. Each folder's `reports/models.txt` lists every port's flat and model slack, the difference and its margin, and `reports/abstract.txt` the abstract's comparisons.
 
 All eight levels are signed off.
-A clean checkout of bc42f83, rebuilt from synthesis to GDS by `make signoff RECORD=1`, gave **SIGNOFF PASS** for all eight with `occ_lp`'s power goal and fault check in force, the project's own checks passed on all eight layouts, and the seven released levels' final DEFs and `runs/signoff.csv` rows came out identical to release 1.3's. On that build `signoff run --release` gave **SIGNOFF PASS** for each of the eight, and `make handoff` built the eight hand-off folders ([runs/release_1_4.rst](runs/release_1_4.rst)).
+A clean checkout of ffa39ab, rebuilt from synthesis to GDS by `make signoff RECORD=1`, gave **SIGNOFF PASS** for all eight, the project's own checks passed on all eight layouts, every final DEF and `runs/signoff.csv` came out identical to release 1.4's, `signoff run --release` gave **SIGNOFF PASS** for each of the eight, and `make handoff` built all eight folders with both view checks passing ([runs/release_1_5.rst](runs/release_1_5.rst)).
 Nothing stands in `signoff/pending` or `tb/pending`.
 
 <img src="runs/layout_lp.png" alt="Routed layout of the power revision, north up, with its spare cells in blue" width="200">
@@ -95,7 +115,7 @@ Its column in the table below comes from the release 1.4 run, which gave the fig
 
 ## Targets and results
 
-Figures from the clean-checkout run of commit bc42f83 (release 1.4), whose seven released columns equal release 1.3's and release 1.2's row for row.
+Figures from the clean-checkout run of commit ffa39ab (release 1.5), whose columns equal release 1.4's row for row, and whose seven released columns equal release 1.3's and release 1.2's.
 
 | Target | Specification | `occ` | `occ_eco` | `occ_metal` | `occ_eco_metal` | `occ_1200` | `occ_eco_1200` | `occ_l2` | `occ_lp` | Source |
 |---|---|---|---|---|---|---|---|---|---|---|
@@ -138,7 +158,11 @@ Figures from the clean-checkout run of commit bc42f83 (release 1.4), whose seven
 - A few cells stand more than 40 um from a spare cluster: the clock root, port buffers at the south-west corner and clock leaves at the edges.
 - The released levels' top bench runs at LANES 4 only, since the bench may not override parameters. The derivative runs the same bench, with both change patches and one more check of input stalls, at LANES 2.
 - The project's own equivalence run of the 1.2 GHz ECO netlist against the patched RTL gave no answer, so that ECO's equivalence rests on the sign-off's equivalence checks, which passed.
-- The hand-off Liberty and LEF are not compared with the layout by any check. The handed netlist and SPEF are the files that the own checks read, and the GDS and DEF those that sign-off judged ([doc/integration.rst](doc/integration.rst)).
+- The model check runs in functional mode at SS and FF, with every input at 20 ps and the outputs at their stated loads and at 20 fF. There is no model at TT or of shift mode, and no slower input transition is compared. The chip must drive the block's inputs at 20 ps and add the tabulated variation margins ([doc/integration.rst](doc/integration.rst), section Hand-off).
+- The check times both sides in OpenSTA, as sign-off does. The router's own timer, which writes the models, picked another reference register for `occ_lp`'s port delays under the sign-off constraints and early-derated the capture clock of those delays, 8.7 ps off sign-off's worst FF setup; the models carry no such delays, and their arcs agree with OpenSTA's flat timing within 1 ps. The flat timing reads copies of the kit's sequential libraries whose clock gates pass every edge, since OpenSTA leaves the gated registers untimed once a gate's SE is held at 1 in shift mode ([runs/handoff_views.rst](runs/handoff_views.rst)).
+- The handed SPEF is sign-off's extraction, while the own clock script times the layout flow's extraction, which has 10% more wire capacitance, so the clock figures of the own script are a little pessimistic against the handed views.
+- The abstract check compares the LEF with the DEF, not with the GDS, and does not route to the pins.
+- Some sign-off checks do not apply and report so on every run: `antenna` (the kit has no antenna rules), `rebuilt` (no committed view is compared with a rebuilt one), `levels` (no macro is a hardened block), `frozen` on `occ` and `occ_l2` (nothing is frozen on a base), `faults` on the seven levels without a planted fault (only `occ_lp` plants one), and `record` in `make signoff` runs, which write `runs/signoff.csv` and leave the comparison to the release runs.
 
 ## Building and testing
 
@@ -158,12 +182,14 @@ The tools are the installed `signoff` command, which is the project's sign-off, 
 | `make spare-report`, `make spare-trial` | the spare clusters with their distances and each spare flop's branch and chain; the change mapped onto the spares of the placed base |
 | `make signoff` | all eight levels rebuilt to GDS, then the whole sign-off of each, one after another, with its own checks; `RECORD=1` writes `runs/signoff.csv` |
 | `make signoff-release` | `signoff run --release` for each of the eight levels on the build that `make signoff` judged, in `build/signoff/release_*` |
-| `make handoff` | GDS, DEF, LEF, Liberty at SS and FF, netlist, SPEF, one SDC per mode, the sign-off reports and the own checks' results of each level in `build/handoff/`, refused unless that level's sign-off and own checks passed and read the same GDS, DEF, netlist and SPEF |
+| `make handoff` | GDS, DEF, LEF, Liberty at SS and FF, netlist, SPEF, one SDC per mode, the sign-off reports, the own checks' results and the view checks of each level in `build/handoff/`, refused unless that level's sign-off and own checks passed and read the same GDS, DEF and netlist, the SPEF is sign-off's extraction, and both view checks pass |
+| `make margins` | the variation margin of every port and level, from the last `make handoff`, as the table that the integration notes include |
 | `make drc-seeds` | the DRC check at further seeds (`DRC_SEEDS`, 11 to 14 by default) for every level of one grade (or of a derivative with `LEVEL=occ_l2` or `LEVEL=occ_lp`), and the share of the die's windows covered after each run |
 | `make excerpts` | the report excerpts in `runs/signoff/` from the last sign-off runs of all eight levels |
 | `make build/occ_1200/reports/cones_9_final.txt LEVEL=occ_1200` | the worst setup slack of each cone that limits the clock (`5_place` for the placed design) |
 | `make own-checks` | the project's own checks of the routed base: scan shift, four-state reset simulation, clock insertion and skew, SLVT share, outline and pins, each with the SHA-256 of the files that it read |
 | `python3 model/make_cases.py` | regenerates the test cases in `tests/cases/` from the reference model |
+| `python3 tests/cases/handoff_views/make_cases.py` | regenerates the small cases of the view checks |
 
 Stages, synthesis included, rerun when the content of their inputs or their command changes, never for a newer date alone.
 `build/` is a working folder and is never committed.
