@@ -63,6 +63,9 @@ $(RESULTS)/4_1_spares.sums: $(RESULTS)/4_1_global_place.odb $(SDC_FILES) flow/sp
 $(RESULTS)/4_1_spares.odb: $(RESULTS)/4_1_spares.sums
 	$(call run_stage,spares,4_1_spares)
 
+# The stage's map of clusters to units, which the metal change reads.
+$(REPORTS)/spare_sites.rpt: $(RESULTS)/4_1_spares.odb ;
+
 $(RESULTS)/4_2_scan_stitch.sums: $(RESULTS)/4_1_spares.odb $(SDC_FILES) flow/scan_stitch.tcl $(FLOW_COMMON)
 $(RESULTS)/4_2_scan_stitch.odb $(RESULTS)/4_2_scan_stitch.v &: $(RESULTS)/4_2_scan_stitch.sums
 	$(call run_stage,scan_stitch,4_2_scan_stitch)
@@ -207,6 +210,7 @@ signoff-one:
 
 SIGNOFF_RUNS_LIST := occ:occ:own-checks occ_1200:occ_1200:own-checks occ:occ_eco:eco-own-checks \
 	occ_1200:occ_eco_1200:eco-own-checks occ:occ_metal:occ_metal-own-checks occ:occ_eco_metal:occ_eco_metal-own-checks \
+	occ_1200:occ_metal_1200:occ_metal_1200-own-checks occ_1200:occ_eco_metal_1200:occ_eco_metal_1200-own-checks \
 	occ_l2:occ_l2:own-checks occ_lp:occ_lp:own-checks
 
 # The grades and derivatives build side by side. The 1.2 GHz grade's and the
@@ -254,6 +258,7 @@ include eco/eco.mk
 include eco/metal.mk
 include flow/derivative.mk
 include flow/handoff.mk
+include eco/metal_timing.mk
 include flow/faults.mk
 
 # RUN EXCERPTS

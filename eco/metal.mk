@@ -1,15 +1,18 @@
 # METAL-ONLY CHANGE
-# TILE_DROPPED is added in metal to both shipping revisions of the 1.0 GHz
-# grade by one script, each from its own routed layout. The 1.2 GHz grade has
-# no metal revision yet.
+# TILE_DROPPED is added in metal to all four shipping revisions, both of each
+# grade, by one script, each from its own routed layout. The grade's choices
+# come from its settings.
 METAL_PATCHES := eco/tile_dropped.patch eco/tile_dropped_tests.patch
 METAL_SCRIPTS := eco/metal.tcl eco/metal_route.tcl eco/metal_load.tcl scripts/splice_nets.py
+# The 1.2 GHz grade's choices for the change are settings of their own.
+METAL_SETTINGS := $(if $(filter occ_1200,$(LEVEL)),flow/settings_1200_metal.tcl)
 METAL_ROUTE_ENV = RESULTS_DIR=$(1) REPORTS_DIR=$(1)/reports SDC_FILE=$(SDC_FILE) \
-	SCAN_ENABLE_FREE=$(SCAN_ENABLE_FREE) GRADE_SETTINGS=$(GRADE_SETTINGS)
+	SCAN_ENABLE_FREE=$(SCAN_ENABLE_FREE) GRADE_SETTINGS=$(GRADE_SETTINGS)$(if $(METAL_SETTINGS), METAL_SETTINGS=$(METAL_SETTINGS))
 
 # Arguments: level, results folder, start folder, patches ahead of the change.
 define metal_revision
 $(1)_RESULTS := $(2)
+$(1)_START := $(3)
 $(1)_DESIGN := designs/$(1).json
 
 $(2)/%.sums: FORCE
@@ -35,10 +38,12 @@ $(2)/synth/occ.v: $(2)/source/rtl/occ.sv FORCE
 endif
 
 # CHANGE ON THE ROUTED START
-$(2)/8_metal.sums: $(3)/9_final.odb $$(SDC_FILES) $$(METAL_SCRIPTS) $$(FLOW_COMMON)
+$(2)/8_metal.sums: $(3)/9_final.odb $$(SDC_FILES) $$(METAL_SCRIPTS) $$(FLOW_COMMON) $$(METAL_SETTINGS) \
+	$$(REPORTS)/spare_sites.rpt
 $(2)/8_metal_patched.def $(2)/metal_nets.txt $(2)/metal_cells.txt $(2)/metal_wires.txt $(2)/8_route.odb &: $(2)/8_metal.sums
 	@mkdir -p $(2)/logs $(2)/reports
-	$$(call METAL_ROUTE_ENV,$(2)) METAL_MODE=change METAL_START=$(3)/9_final.odb $$(PNR) eco/metal.tcl \
+	$$(call METAL_ROUTE_ENV,$(2)) METAL_MODE=change METAL_START=$(3)/9_final.odb \
+		METAL_SPARE_SITES=$$(REPORTS)/spare_sites.rpt $$(PNR) eco/metal.tcl \
 		> $(2)/logs/8_metal.log 2>&1 || { tail -n 30 $(2)/logs/8_metal.log; exit 1; }
 	@grep -E '^metal' $(2)/logs/8_metal.log
 	$$(call METAL_ROUTE_ENV,$(2)) $$(PNR) eco/metal_route.tcl > $(2)/logs/8_metal_route.log 2>&1 \
@@ -89,6 +94,10 @@ ifeq ($(LEVEL),occ)
 METAL_LEVELS := occ_metal occ_eco_metal
 $(eval $(call metal_revision,occ_metal,build/metal,$(RESULTS),))
 $(eval $(call metal_revision,occ_eco_metal,build/eco_metal,$(ECO_RESULTS),$(ECO_PATCHES)))
+else ifeq ($(LEVEL),occ_1200)
+METAL_LEVELS := occ_metal_1200 occ_eco_metal_1200
+$(eval $(call metal_revision,occ_metal_1200,build/metal_1200,$(RESULTS),))
+$(eval $(call metal_revision,occ_eco_metal_1200,build/eco_metal_1200,$(ECO_RESULTS),$(ECO_PATCHES)))
 else
 METAL_LEVELS :=
 endif
@@ -119,10 +128,7 @@ $(1)-picture: $(2)/reports/final.png
 .PHONY: $(1)-picture
 endef
 
-ifeq ($(LEVEL),occ)
-$(eval $(call metal_picture,occ_metal,build/metal))
-$(eval $(call metal_picture,occ_eco_metal,build/eco_metal))
-endif
+$(foreach level,$(METAL_LEVELS),$(eval $(call metal_picture,$(level),$($(level)_RESULTS))))
 
 # OWN CHECKS
 define metal_checks
@@ -135,10 +141,7 @@ $(1)-own-checks:
 .PHONY: $(1)-own-checks
 endef
 
-ifeq ($(LEVEL),occ)
-$(eval $(call metal_checks,occ_metal,build/metal))
-$(eval $(call metal_checks,occ_eco_metal,build/eco_metal))
-endif
+$(foreach level,$(METAL_LEVELS),$(eval $(call metal_checks,$(level),$($(level)_RESULTS))))
 
 # SPARE TRIAL
 # The change mapped onto the spares of the placed base, before the base is

@@ -1,5 +1,18 @@
 source [file join [file dirname [info script]] .. flow common.tcl]
 
+# CHOICES
+# A grade's metal settings may take each read OR nearest its read-hold flop
+# rather than amid its inputs, place a gate by the drivers of some of its
+# inputs alone (the tapped registers whose paths are tight), and decode
+# STATUS's zero word bits 2, 4 and 5 from the tie-break's INFO term where the
+# revision has it, rather than tap those registers again. Off unless set.
+set metal_read_or_at_load 0
+set metal_driver_anchors {}
+set metal_status_from_info_zeros 0
+if {[info exists ::env(METAL_SETTINGS)] && $::env(METAL_SETTINGS) ne ""} {
+  source $::env(METAL_SETTINGS)
+}
+
 # A trial maps the change onto the spares of a placed base and reports what it
 # would use. The change itself edits the routed revision and writes the patched
 # layout with the wires of every touched net removed, for the held-net route.
@@ -193,11 +206,18 @@ proc take_nearest {candidates point} {
 }
 
 # Each gate takes the nearest free spare of its kind to the middle of its
-# input drivers and of any load given, and drives a new net named by its label.
-proc spare_gate {kind label pins {loads {}}} {
+# input drivers and of any load given, or to the loads alone when asked, and
+# drives a new net named by its label.
+proc spare_gate {kind label pins {loads {}} {at_loads 0}} {
   set points {}
-  dict for {pin net} $pins {
-    lappend points [net_driver_point $net]
+  if {[dict exists $::metal_driver_anchors $label]} {
+    foreach pin [dict get $::metal_driver_anchors $label] {
+      lappend points [net_driver_point [dict get $pins $pin]]
+    }
+  } elseif {!$at_loads} {
+    dict for {pin net} $pins {
+      lappend points [net_driver_point $net]
+    }
   }
   foreach load $loads {
     lappend points [cell_center [$load getInst]]
@@ -265,8 +285,18 @@ for {set bit 0} {$bit < 6} {incr bit} {
   lappend word [register_output [indexed regs.port.request_word $bit]]
 }
 set write_inverse [register_output regs.port.request_write]
-set status_low [spare_gate AND3x1 status_low [dict create A [lindex $word 0] B [lindex $word 2] C [lindex $word 3]]]
-set status_high [spare_gate AND3x1 status_high [dict create A [lindex $word 4] B [lindex $word 5] C $access]]
+set zeros_term "NULL"
+if {$metal_status_from_info_zeros} {
+  set zeros_term [existing_term info_zeros]
+}
+if {$zeros_term ne "NULL"} {
+  # INFO's word is 11 and STATUS's 2: both have bits 2, 4 and 5 at zero.
+  set status_low [spare_gate AND3x1 status_low [dict create A [lindex $word 0] B [lindex $word 3] C $zeros_term]]
+  set status_high $access
+} else {
+  set status_low [spare_gate AND3x1 status_low [dict create A [lindex $word 0] B [lindex $word 2] C [lindex $word 3]]]
+  set status_high [spare_gate AND3x1 status_high [dict create A [lindex $word 4] B [lindex $word 5] C $access]]
+}
 set word_bit_one [spare_gate INVx1 word_bit_one [dict create A [lindex $word 1]]]
 set status_access_inverse [spare_gate NAND3x1 status_access_inverse [dict create A $status_low B $status_high C $word_bit_one]]
 set clear [spare_gate NOR3x1 clear [dict create A $status_access_inverse B $write_inverse \
@@ -306,7 +336,8 @@ lappend used [list flag $flag [expr {[distance $flag_target [cell_center $flag]]
 set write [spare_gate INVx1 write [dict create A $write_inverse]]
 set status_value [spare_gate NOR3x1 status_value [dict create A $status_access_inverse B $write C $flag_inverse]]
 set hold_pin [[register [indexed regs.read_hold 2]] findITerm D]
-connect $hold_pin [spare_gate OR2x2 read_hold_2 [dict create A [$hold_pin getNet] B $status_value] [list $hold_pin]]
+connect $hold_pin [spare_gate OR2x2 read_hold_2 [dict create A [$hold_pin getNet] B $status_value] [list $hold_pin] \
+  $metal_read_or_at_load]
 
 set info_read [existing_term info_read]
 if {$info_read eq "NULL"} {
@@ -316,7 +347,8 @@ if {$info_read eq "NULL"} {
   set info_read [spare_gate AND2x2 info_read [dict create A $info_access B $write_inverse]]
 }
 set hold_pin [[register [indexed regs.read_hold 9]] findITerm D]
-connect $hold_pin [spare_gate OR2x2 read_hold_9 [dict create A [$hold_pin getNet] B $info_read] [list $hold_pin]]
+connect $hold_pin [spare_gate OR2x2 read_hold_9 [dict create A [$hold_pin getNet] B $info_read] [list $hold_pin] \
+  $metal_read_or_at_load]
 
 # REPORT
 set file [open $results_dir/metal_cells.txt w]
@@ -343,6 +375,49 @@ dict for {kind count} [lsort -stride 2 $kinds] {
   puts $report [format "%-12s used %3d, free after %3d" $kind $count $left]
 }
 puts $report [format "%-12s used %3d, free after %3d" SDFHx1 1 [expr {[llength $free_flops] - 1}]]
+
+# A SECOND CHANGE
+# What each cluster of the register block and the ingest keeps after this one,
+# by the base's map of clusters to units.
+if {[info exists ::env(METAL_SPARE_SITES)] && $::env(METAL_SPARE_SITES) ne ""} {
+  set file [open $::env(METAL_SPARE_SITES)]
+  set sites [lrange [split [string trim [read $file]] \n] 1 end]
+  close $file
+  puts $report ""
+  puts $report [format "%-12s %-8s %4s  %s" cluster unit used "left for a second change"]
+  set listed 0
+  foreach line $sites {
+    lassign $line cluster kind unit
+    if {$unit ni $spare_large_units} {
+      continue
+    }
+    incr listed
+    set taken 0
+    foreach entry $used {
+      if {[string match ${cluster}_* [[lindex $entry 1] getName]]} {
+        incr taken
+      }
+    }
+    set left {}
+    dict for {gate members} [lsort -stride 2 $free_gates] {
+      set count [llength [lsearch -all -glob [lmap inst $members {$inst getName}] ${cluster}_*]]
+      if {$count > 0} {
+        lappend left "$gate $count"
+      }
+    }
+    set flops [llength [lsearch -all -glob [lmap inst $free_flops {$inst getName}] ${cluster}_*]]
+    if {[string match ${cluster}_* [$flag getName]]} {
+      incr flops -1
+    }
+    if {$flops > 0} {
+      lappend left "SDFHx1 $flops"
+    }
+    puts $report [format "%-12s %-8s %4d  %s" $cluster $unit $taken [join $left {, }]]
+  }
+  if {$listed == 0} {
+    error "metal: no cluster of $spare_large_units in $::env(METAL_SPARE_SITES)"
+  }
+}
 close $report
 puts "metal: [llength $used] spares used, [dict size $touched] nets touched, terms reused: [join $reused {, }]"
 
