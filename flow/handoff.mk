@@ -246,3 +246,43 @@ margins:
 	python3 scripts/margin_table.py --models $(MODELS) --commit $$(git rev-parse --short HEAD) --out doc/port_margins.rst
 
 .PHONY: margins
+
+# DROP-IN TIMING
+# Each level that replaces a base in the same place of the chip is timed flat
+# from its handed netlist and SPEF under the chip's port constraints, first
+# with the chip's registers clocked at the level's own mean register arrival,
+# from which the budgets count, and then at its base's, as a chip built
+# around the base keeps them: the 1.0 GHz revisions and the power revision
+# against occ, the 1.2 GHz revisions against occ_1200. The two-lane derivative
+# has an outline of its own and no base.
+DROPIN := $(HANDOFF)/dropin
+DROPIN_LEVELS := occ occ_eco occ_metal occ_eco_metal occ_lp occ_1200 occ_eco_1200 occ_metal_1200 occ_eco_metal_1200
+DROPIN_SCRIPTS := flow/dropin_timing.tcl flow/chip_ports.sdc
+dropin_base = $(if $(findstring 1200,$(1)),occ_1200,occ)
+dropin_design = $(if $(filter occ,$(1)),design.json,designs/$(1).json)
+
+# Arguments: level, corner.
+define dropin_run
+$(DROPIN)/$(1)_$(2).tsv: $(HANDOFF)/$(1)/$(DESIGN).v $(HANDOFF)/$(1)/$(DESIGN).spef $(GATE_LIBRARIES) \
+	$(DROPIN_SCRIPTS) $(call dropin_design,$(1)) \
+	$(if $(filter-out $(call dropin_base,$(1)),$(1)),$(DROPIN)/$(call dropin_base,$(1))_$(2).tsv)
+	@mkdir -p $$(@D)
+	@test -s $(HANDOFF)/$(1)/MANIFEST || { echo "dropin: $(1) has no hand-off"; exit 1; }
+	TIMING_CORNER=$(2) TIMING_LIBERTY_DIR=$$(GATE_LIBERTY) TIMING_NETLIST=$(HANDOFF)/$(1)/$$(DESIGN).v \
+		TIMING_SPEF=$(HANDOFF)/$(1)/$$(DESIGN).spef TIMING_SDC=flow/chip_ports.sdc TIMING_TRANSITION=$$(VIEW_TRANSITION) \
+		TIMING_PERIOD=$$$$(python3 -c 'import json, sys; print("%g" % round(1000 * [clock["period_ns"] for clock in json.load(open(sys.argv[1]))["clocks"] if clock["port"] == "clk_core"][0], 4))' $(call dropin_design,$(1))) \
+		TIMING_BASE=$(if $(filter-out $(call dropin_base,$(1)),$(1)),$(DROPIN)/$(call dropin_base,$(1))_$(2).tsv) \
+		TIMING_OUT=$$@.new RESULTS_DIR=$(DROPIN) REPORTS_DIR=$(DROPIN) \
+		$$(STA) -threads $$(MODEL_THREADS) flow/dropin_timing.tcl > $$@.log 2>&1 || { tail -n 30 $$@.log; exit 1; }
+	mv $$@.new $$@
+endef
+
+$(foreach level,$(DROPIN_LEVELS),$(foreach corner,SS FF,$(eval $(call dropin_run,$(level),$(corner)))))
+
+# The table for the integration notes, from the hand-off of the last release
+# run; make handoff comes first.
+dropin: $(foreach level,$(DROPIN_LEVELS),$(foreach corner,SS FF,$(DROPIN)/$(level)_$(corner).tsv)) scripts/dropin_table.py
+	python3 scripts/dropin_table.py --dropin $(DROPIN) --levels $(foreach level,$(DROPIN_LEVELS),$(level):$(call dropin_base,$(level))) \
+		--commit $$(git rev-parse --short HEAD) --out doc/drop_in.rst
+
+.PHONY: dropin

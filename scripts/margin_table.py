@@ -6,7 +6,8 @@ import re
 import sys
 from pathlib import Path
 
-LEVELS = ["occ", "occ_eco", "occ_metal", "occ_eco_metal", "occ_1200", "occ_eco_1200", "occ_l2", "occ_lp"]
+LEVELS = ["occ", "occ_eco", "occ_metal", "occ_eco_metal", "occ_1200", "occ_eco_1200", "occ_metal_1200",
+          "occ_eco_metal_1200", "occ_l2", "occ_lp"]
 
 
 def port_key(name):
