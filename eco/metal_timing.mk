@@ -63,3 +63,12 @@ $(1)-timing: $(2)/reports/metal_timing.rpt
 endef
 
 $(foreach level,$(METAL_LEVELS),$(eval $(call metal_timing,$(level),$($(level)_RESULTS),$($(level)_START))))
+
+# The tables with sign-off's column for every metal revision of both grades,
+# once make signoff has run.
+metal-timing-level: $(foreach level,$(METAL_LEVELS),$(level)-timing)
+
+metal-timing:
+	for level in $(LEVELS); do $(MAKE) --no-print-directory metal-timing-level LEVEL=$$level || exit 1; done
+
+.PHONY: metal-timing metal-timing-level

@@ -65,13 +65,14 @@ GATE_LIBERTY := $(MODELS)/liberty
 GATE_LIBRARIES := $(foreach flavor,LVT RVT SLVT,$(foreach corner,SS FF,\
 	$(GATE_LIBERTY)/asap7sc7p5t_SEQ_$(flavor)_$(corner)_nldm_220123.lib))
 
+# Both grades' metal builds may write them at once, so each writes a file of
+# its own and renames it.
 $(GATE_LIBERTY)/%.lib: flow/handoff.mk
 	@mkdir -p $(@D)
 	awk '/^ *pin *\(/ { gated = ($$0 ~ /GCLK/) } /timing \(\) \{/ { arc = 1 } /internal_power|leakage_power/ { arc = 0 } \
 		gated && arc && /when : "\(ENA\) \+ \(!ENA \* SE\)";/ { removed++; next } { print } \
-		END { if (removed == 0) exit 1 }' $(FLOW_HOME)/platforms/asap7/lib/NLDM/$*.lib > $@.new \
-		|| { echo "handoff: no conditional clock-gate arc in $*.lib"; exit 1; }
-	mv $@.new $@
+		END { if (removed == 0) exit 1 }' $(FLOW_HOME)/platforms/asap7/lib/NLDM/$*.lib > $@.$$$$.new \
+		&& mv $@.$$$$.new $@ || { rm -f $@.$$$$.new; echo "handoff: no conditional clock-gate arc in $*.lib"; exit 1; }
 
 $(MODELS)/%: PNR_THREADS := $(MODEL_THREADS)
 $(MODELS)/%.sums $(MODELS)/%: REVISION_SIGNOFF = $(SIGNOFF_RUNS)/$*
