@@ -362,3 +362,59 @@ The review of release 1.4 read its run records, the README, the ``occ_lp`` layou
      - The integration notes' list of hand-off folders left out ``occ_lp``.
      - The list names all eight folders.
      - The integration notes, section Hand-off
+
+Metal-only change on the 1.2 GHz revisions
+------------------------------------------
+
+The plan's section on the metal-only change of the 1.2 GHz revisions was reviewed against the metal scripts, the grade's settings and constraints and the release 1.5 excerpts before the change was made.
+It found no functional fault and the three timing items T1 to T3, which the change of release 1.6 follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - T1
+     - High
+     - The cost of a tap was judged by the block's worst slack, which crosses no tapped net; on a tapped SDFHx1 output the cost is about 7 ps per fF, and estimates differ from sign-off by up to 24 ps at 1.2 GHz. The tap list left out the reset synchronizers, the request synchronizer, the acknowledge, ``scan_mode`` and the tie-break's terms.
+     - Every net in the change's own list is timed at SS with the sign-off constraints in both modes on the start (its extraction), on the patched database before routing (the start's extraction for kept wiring, estimated branches only: ``scripts/metal_parasitics.py``) and on the routed revision with sign-off's extraction. The table gives the load, the start's worst slack through the net, the slack that the same path keeps, the worst with the change's new paths, and marks a tap tight when its path keeps less than its loss plus 25 ps.
+     - ``reports/metal_timing.rpt`` of each metal revision (``make metal-timing``), excerpted in ``runs/metal_eco.rst``; sign-off setup met in ``func`` and ``shift`` on both levels; 8 cases in ``make test``
+   * - T2
+     - High
+     - A spare buffer cannot relieve a tight tap: it stays in its cluster, so the wire to it stays on the base net, and its input is no smaller than the pin it would replace.
+     - No buffer or inverter was used as a load isolator. On ``occ_metal_1200`` the STATUS gate of word bits 4 and 5 is placed by those two registers alone (``metal_driver_anchors``), so that each takes about 5 fF in place of 7.8 to 7.9 fF; on ``occ_eco_metal_1200`` STATUS reads its zero bits 2, 4 and 5 from the tie-break's INFO term, an equivalent net with 500 ps of slack (``metal_status_from_info_zeros``), so those three registers take no load.
+     - The per-net tables before and after the choices, in ``runs/metal_eco.rst``; no register tap is tight on either level
+   * - T3
+     - Medium
+     - The crossings that the change adds or lengthens run from ``regs.port.request_word``, ``request_write`` and ``request_data`` into the flag and, through the OR in front of each D, into ``read_hold[2]`` and ``read_hold[9]``; built as at 1.0 GHz, the OR stood amid its inputs 25 um from the flop.
+     - Each read OR is taken nearest its ``read_hold`` flop (``metal_read_or_at_load``), and the three crossings are timed with ``report_checks`` on the patched database before routing and on the routed revision.
+     - The crossing lines of ``reports/metal_timing.rpt``; sign-off's path-delay group met in both modes
+
+Release 1.5
+-----------
+
+The review of release 1.5 read its records, the README, the integration notes' hand-off and power-revision sections, the view-check scripts and their bad-input cases, and this table. No flow was run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - X1
+     - Medium
+     - The README was 195 lines, with a second picture and five sections before the targets table.
+     - The README holds what the design is, one picture, the levels, the targets and results (one row a level), the release line with its commit, the open items in short lines and the commands. The release, power-revision, spare and derivative detail moved to the run records and the integration notes.
+     - The README
+   * - X2
+     - Medium
+     - ``occ_lp`` was called drop-in, yet its port registers are clocked later than the released block's, and the port budgets count from each block's own mean arrival.
+     - The integration notes say what drop-in covers (outline, pins, supply, function, registers) and what not (the clock arrival), and give each port group's worst setup and hold slack at SS and FF with the chip's registers at the base's mean arrival, for ``occ_lp`` and the 1.0 GHz revisions against ``occ`` and for the 1.2 GHz revisions against ``occ_1200``.
+     - ``make dropin`` on the hand-off of the release run (``flow/dropin_timing.tcl``), whose table the integration notes include

@@ -145,15 +145,16 @@ The estimator and the register master must be sequenced to allow that pause.
 Speed grade 1.2 GHz
 ===================
 
-Both revisions also come in a 1.2 GHz grade, ``occ_1200`` for the base and ``occ_eco_1200`` for the ECO.
+The base, the ECO revision and both metal revisions also come in a 1.2 GHz grade: ``occ_1200`` for the base, ``occ_eco_1200`` for the ECO, and ``occ_metal_1200`` and ``occ_eco_metal_1200`` for STATUS.TILE_DROPPED added in metal to each (section Spare cells and metal revisions).
 ``clk_core`` runs at 1.2 GHz (0.833 ns), and ``clk_reg`` and scan shift stay at 100 MHz.
 Ports, registers, resets and modes are those of the released block, and the grade behaves the same cycle for cycle.
 The minimum reset lengths stay at 4 cycles of each clock, which is 3.33 ns of ``clk_core``.
 
-The grade is a drop-in replacement for the released block.
+The grade is a drop-in replacement for the released block in outline, pins, supply, function and registers.
 The die is the same 132.57 x 265.14 um, every pin sits at the same place on the same layer, and the supply pins are the same M9 straps.
-Macros, power grid and clock tree inside the block may differ, so the mean clock arrival is the grade's own, and the estimator's and interpolator's registers must be clocked at that arrival.
-The port budgets are unchanged in absolute time.
+It is not drop-in for the clock arrival: macros, power grid and clock tree inside the block differ, so the mean clock arrival is the grade's own, and the estimator's and interpolator's registers must be clocked at that arrival.
+The port budgets are unchanged in absolute time, counted from that arrival.
+Section Drop-in timing gives each port group's slack when a chip keeps the registers of another level at their old arrival.
 
 The SoC's drop grows with the block's current, which rises from about 128 mA to about 154 mA (estimate).
 A supply path that gives 0.5% for the released block therefore gives about 0.6% for the grade, and the SoC must show at most 0.6% at the grade's current.
@@ -170,42 +171,53 @@ Static IR drop, VSS                         1.53%             1.53%
 Power on the workload                       108.5 mW          108.6 mW
 ==========================================  ================  ================
 
-Each level is handed over in a folder of its own, ``build/handoff/occ_1200/`` and ``build/handoff/occ_eco_1200/``, with the same files and under the same rule as the released folders (section Hand-off).
-The cell is called ``occ`` in all six folders, so a chip takes its views from one folder only.
+Each level is handed over in a folder of its own, ``build/handoff/occ_1200/``, ``occ_eco_1200/``, ``occ_metal_1200/`` and ``occ_eco_metal_1200/``, with the same files and under the same rule as the released folders (section Hand-off).
+The cell is called ``occ`` in every folder, so a chip takes its views from one folder only.
 
 Spare cells and metal revisions
 ===============================
 
-Both bases carry spare cells for changes in metal only.
+Every base (``occ``, ``occ_1200``, ``occ_l2`` and ``occ_lp``) carries spare cells for changes in metal only.
 Each cluster holds tied gates with open outputs (NAND2, NOR2, AND2, OR2, NAND3, NOR3, AND3, OR3, AO22, OA22, XOR2, inverters, a BUFx8 and an INVx8), one free scan flop on its unit's clock branch and in a scan chain of its clock, and tie cells.
 ``build/<level>/reports/spares.rpt``, written by ``make spare-report``, lists the clusters, their cells, the farthest register of each unit from a cluster, and every spare flop with its clock branch, leaf and chain.
 
-=========================================  ================  ================
-Spare inventory                            ``occ``           ``occ_1200``
-=========================================  ================  ================
-Clusters                                   37                40
-Cells                                      883 (1.64%)       985 (1.80%)
-Spare flops (``clk_reg`` among them)       39 (2)            42 (2)
-Farthest register of a control unit        19.6 um           21.0 um
-Farthest register of a lane                24.7 um           26.7 um
-=========================================  ================  ================
+====================================  =====================  ============  ===========  ============
+Spare inventory                       ``occ``                ``occ_1200``  ``occ_l2``   ``occ_lp``
+====================================  =====================  ============  ===========  ============
+Clusters                              37                     40            25           40
+Cells                                 883 (1.64%)            985 (1.80%)   670 (2.02%)  998 (1.83%)
+Spare flops (``clk_reg`` among them)  39 (2)                 42 (2)        27 (2)       42 (2)
+Farthest register of a control unit   19.6 um                21.0 um       20.3 um      20.9 um
+Farthest register of a lane           24.7 um                26.7 um       28.5 um      29.3 um
+Farthest cell from a cluster          54.8 um (4 beyond 40)  47.3 um (10)  51.8 um (8)  54.5 um (46)
+====================================  =====================  ============  ===========  ============
+
+The cells beyond 40 um of ``occ`` are the clock root, two port buffers and a clock leaf. On ``occ_lp`` no spare flop hangs from the gate of a macro clock pin or a register group.
+The figures are those of the release 1.4 run, from ``make spare-report``.
 
 A metal change must leave the spare flops of a lane, the ingest or the output on their gated branch, and take an ungated flop for state that must update while the unit's clock is off.
 
-The 1.0 GHz grade ships two more revisions, which add STATUS.TILE_DROPPED (section Dropped tiles of the interface specification) in metal on the routed base and ECO revisions.
+Each grade ships two more revisions, which add STATUS.TILE_DROPPED (section Dropped tiles of the interface specification) in metal on the routed base and ECO revisions, by one script whose grade choices are settings.
 They have the base layers, clock tree, pins and outline of their start, so a chip can take a metal revision without changing its base masks.
 
-==================  ==========  =================  ==========================================
-Revision            INFO[11:8]  Start              Masks that differ from the start
-==================  ==========  =================  ==========================================
-``occ``             0           -                  -
-``occ_eco``         1           ``occ``            all (cells added)
-``occ_metal``       2           ``occ``            V1, M2, V2, M3, V3, M4, V4 and M5 (one via)
-``occ_eco_metal``   3           ``occ_eco``        V1 to V5 and M2 to M6 (one via stack)
-==================  ==========  =================  ==========================================
+======================  =====  ================  =======  ========================================================
+Revision                INFO   Start             Clock    Masks that differ from the start
+======================  =====  ================  =======  ========================================================
+``occ``                 0x004  -                 1.0 GHz  -
+``occ_eco``             0x104  ``occ``           1.0 GHz  all (cells added)
+``occ_metal``           0x204  ``occ``           1.0 GHz  V1, M2, V2, M3, V3, M4, V4 and M5 (one via)
+``occ_eco_metal``       0x304  ``occ_eco``       1.0 GHz  V1 to V5 and M2 to M6 (one via stack)
+``occ_1200``            0x004  -                 1.2 GHz  -
+``occ_eco_1200``        0x104  ``occ_1200``      1.2 GHz  all (cells added)
+``occ_metal_1200``      0x204  ``occ_1200``      1.2 GHz  V1 to V6 and M2 to M7 (two via stacks to M7, one V4 via)
+``occ_eco_metal_1200``  0x304  ``occ_eco_1200``  1.2 GHz  V1 to V6 and M2 to M7 (two via stacks to M7, one V4 via)
+======================  =====  ================  =======  ========================================================
 
-Software can read INFO[9] to know whether STATUS.TILE_DROPPED exists.
-The 1.2 GHz revisions take the same change later and are not built yet.
+INFO gives the features, not the grade: software can read INFO[9] to know whether STATUS.TILE_DROPPED exists, and the chip's own identification must tell the grades apart.
+On both 1.2 GHz metal revisions two branches of the ingest's beat registers pass the previous-row register file's pin edge, where M2 to M4 are crowded with its pin wiring, by via stacks up to M7, so their change takes twelve of the 45 GDS layers where the 1.0 GHz revisions take eight and ten (``runs/metal_eco.rst`` gives the nets).
+
+Each metal revision's ``reports/metal_spares.rpt`` lists the spares that the change used and, for every cluster of the register block and the ingest, the gates and flops left for a second change.
+On ``occ_metal_1200`` the register block's main cluster keeps no free AND3 or NOR3, so a second change that needs them there takes them from the next cluster, ``spare_c2``, about 29 um away.
 
 Two-lane derivative
 ===================
@@ -239,7 +251,7 @@ Its FF hold slack in sign-off is at least 10 ps, as on every released level.
 Power revision
 ==============
 
-``occ_lp`` is a second mask set of the 1.0 GHz block with the same function as ``occ_eco_metal``, drop-in for the released block, that draws less power on the workload.
+``occ_lp`` is a second mask set of the 1.0 GHz block with the same function as ``occ_eco_metal``, drop-in for the released block in outline, pins, supply, function and registers but not in its clock arrival, that draws less power on the workload.
 It is released from release 1.4 on and handed over in ``build/handoff/occ_lp/`` like the other levels.
 
 Its die, pins and pin layers are those of the released block, and sign-off holds them against the released base, so a floorplan made for ``occ`` takes it unchanged.
@@ -248,17 +260,36 @@ INFO reads 0x304, as on ``occ_eco_metal``, so software sees the same block, and 
 
 Every SRAM clock pin is gated by its macro's own access enable, and the rarely loaded register groups (configuration, tile descriptors, relaxing penalties, above labels) are clocked only when they load.
 In scan mode every gate is held open.
-The block's mean ``clk_core`` arrival at the registers is 293.9 ps at SS and 175.3 ps at FF in the release 1.4 run, 26 ps and 13 ps later than the released block's, and the SoC must clock the stream registers at that arrival, as for every level.
+Sign-off's mean ``clk_core`` arrival at the port registers is 293.9 ps at SS and 175.3 ps at FF in the release 1.4 run, 26 ps and 13 ps later than the released block's, and the port budgets count from the block's own mean arrival, so the SoC must clock the stream registers at ``occ_lp``'s arrival, as for every level.
+Section Drop-in timing gives each port group's slack for a chip that keeps them at the released block's arrival.
 
 For the SoC's power and IR budgets, the release 1.4 run gave 71.2 mW on the workload (leakage 1.44 mW), against 90.6 mW for ``occ_eco_metal``, and a static drop inside the block of 1.26% on VDD and 1.14% on VSS, fed at its M9 pins with ideal supplies.
 The SRAM views charge a clock edge whatever the chip enable, so the saving that sign-off reports is the views' figure.
 A compiled SRAM with its enable low draws less than its view says, so silicon would save less.
 The specification's SRAM figures stay in the count and in the IR analysis.
 
+Drop-in timing
+==============
+
+Drop-in covers the outline, the pins and their layers, the supply straps, the function and the registers: a floorplan and software made for the base take the level unchanged.
+It does not cover the clock arrival. Each level's port budgets count from its own mean register clock arrival, and a level whose tree differs from its base's clocks its port registers earlier or later, so a chip that keeps the registers on the other side of the ports at the base's arrival sees other port slacks than sign-off's.
+The 1.0 GHz revisions and ``occ_lp`` are compared with ``occ``, and the 1.2 GHz revisions with ``occ_1200``. ``occ_l2`` has an outline of its own and no base.
+
+``make dropin`` (``flow/dropin_timing.tcl``) times each level flat from its handed netlist and SPEF at SS and FF, under the chip's port constraints of the model check (clocks at the ports, every input at 20 ps, the stated loads) with the sign-off derates and clock uncertainty, and each port's budget counted from a chip register clocked first at the level's own mean arrival over all its registers, from which the budgets count, and then at its base's.
+The tables give, for each port group, the worst slack with the chip's registers at the base's arrival, and in brackets the change from the level's own arrival.
+A positive change is slack that the level gains against its own budgets. Sign-off's port-skew items give the mean over the port registers alone, which is a different figure (``occ_lp`` 293.9 ps at SS against ``occ``'s 267.6 ps in the release 1.4 run).
+
+Port slack by level
+-------------------
+
+From ``make dropin`` on the hand-off of the release 1.6 run. Slacks are in ps; every group meets its budget at both arrivals on every level.
+
+.. include:: drop_in.rst
+
 Hand-off
 ========
 
-Each level is handed over as one folder in ``build/handoff/``, named after the level (``occ``, ``occ_eco``, ``occ_metal``, ``occ_eco_metal``, ``occ_1200``, ``occ_eco_1200``, ``occ_l2`` and ``occ_lp``), which ``make handoff`` assembles.
+Each level is handed over as one folder in ``build/handoff/``, named after the level (``occ``, ``occ_eco``, ``occ_metal``, ``occ_eco_metal``, ``occ_1200``, ``occ_eco_1200``, ``occ_metal_1200``, ``occ_eco_metal_1200``, ``occ_l2`` and ``occ_lp``), which ``make handoff`` assembles.
 The cell is called ``occ`` in each, and a MANIFEST lists every file with its SHA-256.
 
 A folder is written only when the level's last sign-off run passed, every own check passed, the handed GDS, DEF and netlist are byte for byte the files that they read, and both view checks below pass.

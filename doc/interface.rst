@@ -373,21 +373,23 @@ The reset table is 0 on the diagonal and 4 elsewhere.
 
 INFO reads as follows on each level.
 
-==================  ===========  ==========  ===========  =====================================================
-Level               INFO         LANES       INFO[11:8]   Revision
-==================  ===========  ==========  ===========  =====================================================
-``occ``             0x00000004   4           0            base
-``occ_eco``         0x00000104   4           1            tie-break revision
-``occ_metal``       0x00000204   4           2            base with TILE_DROPPED added in metal
-``occ_eco_metal``   0x00000304   4           3            tie-break revision with TILE_DROPPED added in metal
-``occ_1200``        0x00000004   4           0            base, 1.2 GHz grade
-``occ_eco_1200``    0x00000104   4           1            tie-break revision, 1.2 GHz grade
-``occ_l2``          0x00000302   2           3            two-lane derivative with both changes designed in
-``occ_lp``          0x00000304   4           3            power revision with both changes designed in
-==================  ===========  ==========  ===========  =====================================================
+======================  ==========  =====  ==========  ==================================================================
+Level                   INFO        LANES  INFO[11:8]  Revision
+======================  ==========  =====  ==========  ==================================================================
+``occ``                 0x00000004  4      0           base
+``occ_eco``             0x00000104  4      1           tie-break revision
+``occ_metal``           0x00000204  4      2           base with TILE_DROPPED added in metal
+``occ_eco_metal``       0x00000304  4      3           tie-break revision with TILE_DROPPED added in metal
+``occ_1200``            0x00000004  4      0           base, 1.2 GHz grade
+``occ_eco_1200``        0x00000104  4      1           tie-break revision, 1.2 GHz grade
+``occ_metal_1200``      0x00000204  4      2           base with TILE_DROPPED added in metal, 1.2 GHz grade
+``occ_eco_metal_1200``  0x00000304  4      3           tie-break revision with TILE_DROPPED added in metal, 1.2 GHz grade
+``occ_l2``              0x00000302  2      3           two-lane derivative with both changes designed in
+``occ_lp``              0x00000304  4      3           power revision with both changes designed in
+======================  ==========  =====  ==========  ==================================================================
 
-``occ_lp`` and ``occ_eco_metal`` read the same INFO, because their ports, registers, labels and cycles are the same.
-INFO does not tell the two mask sets apart, and the chip's own identification must do so.
+``occ_lp`` and ``occ_eco_metal`` read the same INFO, because their ports, registers, labels and cycles are the same, and each metal revision of the 1.2 GHz grade reads the INFO of its 1.0 GHz twin, because INFO gives the features and not the grade.
+INFO does not tell these mask sets apart, and the chip's own identification must do so.
 
 STATUS.IDLE is 1 when no tile is being loaded, relaxed or output and no initial-label word is waiting.
 Beats that are discarded do not clear it.

@@ -777,14 +777,30 @@ A new branch can still join a changed net's own wire where that wire runs on M5 
 Sign-off's frozen check holds the base layers, the tree, the pins and the outline against the routed start, and each metal level lists the layers that its change leaves alone.
 ``scripts/wiring_diff.py`` compares start and revision net by net, and ``scripts/mask_layers.py`` lists the GDS layers that differ.
 
-==================  =======  ===========================================  ==============================
-Level               Clock    Built from                                   Sign-off configuration
-==================  =======  ===========================================  ==============================
-``occ_metal``       1.0 GHz  TILE_DROPPED in metal on the routed ``occ``  ``signoff/occ_metal.toml``
-``occ_eco_metal``   1.0 GHz  The same on the routed ``occ_eco``           ``signoff/occ_eco_metal.toml``
-==================  =======  ===========================================  ==============================
+======================  =======  ================================================  ===================================
+Level                   Clock    Built from                                        Sign-off configuration
+======================  =======  ================================================  ===================================
+``occ_metal``           1.0 GHz  TILE_DROPPED in metal on the routed ``occ``       ``signoff/occ_metal.toml``
+``occ_eco_metal``       1.0 GHz  The same on the routed ``occ_eco``                ``signoff/occ_eco_metal.toml``
+``occ_metal_1200``      1.2 GHz  The same on the routed ``occ_1200``               ``signoff/occ_metal_1200.toml``
+``occ_eco_metal_1200``  1.2 GHz  The same on the routed ``occ_eco_1200``           ``signoff/occ_eco_metal_1200.toml``
+======================  =======  ================================================  ===================================
 
-The 1.2 GHz revisions take the same change later by the same script, and are not built in this release.
+The 1.2 GHz revisions were added in release 1.6 by the same script, with the grade's choices in ``flow/settings_1200_metal.tcl`` (section Metal change at 1.2 GHz).
+
+Metal change at 1.2 GHz
+-----------------------
+
+At 0.833 ns ``occ_1200`` keeps +11.6 ps and ``occ_eco_1200`` +10.7 ps, and every load that a metal change adds lands on a path of the base, since no driver can be resized and no buffer added.
+The change is therefore timed net by net before it is routed (``make occ_metal_1200``, ``reports/metal_timing_before.rpt``).
+``eco/metal_estimate.tcl`` writes the patched netlist, the placement estimate of every net and the changed nets' pins; ``scripts/metal_parasitics.py`` keeps the start's extraction for every net and for the kept wiring of a changed net, and hangs each new pin from the net's nearest old pin by the estimator's signal wire over the Manhattan distance, while a new net or one that lost its wiring takes the estimate whole.
+``eco/metal_timing.tcl`` then times, at SS with the sign-off constraints in both modes, each changed net's load, the start's worst slack through it, the slack that the same path keeps, and the worst slack with the change's new paths, and the three register-port crossings of the change into the flag and ``read_hold[2]`` and ``read_hold[9]``.
+A tap is tight when its path keeps less than its own loss plus 25 ps, the largest gap between estimates and sign-off in the grade's cone table.
+After sign-off, ``make metal-timing`` adds the routed revision's figures with sign-off's extraction.
+
+A spare buffer cannot relieve a tight tap, since it stays in its cluster and its input is no smaller than the pin that it replaces, so none is used as a load isolator.
+The grade's settings (``flow/settings_1200_metal.tcl``) take each read OR nearest its ``read_hold`` flop rather than amid its inputs, place STATUS's gate of word bits 4 and 5 by those two registers alone, and on the ECO revision read STATUS's zero bits 2, 4 and 5 from the tie-break's INFO term, which has the same zeros and 500 ps of slack.
+All three settings are off at 1.0 GHz, so the released metal revisions keep their layouts.
 
 Hold margin
 -----------

@@ -189,3 +189,56 @@ All                        3,631       2,377
 
 Not checked here: the power of a compiled SRAM with its enable low, which the views do not model.
 
+Summary
+-------
+
+The table that the README carried up to release 1.5, with the same sources.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (workload run, TT)
+     - ``occ_eco_metal``
+     - ``occ_lp``
+   * - Power on the workload
+     - 90.57 mW
+     - 71.21 mW (goal at most 76)
+   * - SRAM views
+     - 36.51 mW
+     - 18.81 mW
+   * - SRAM, the specification's figures
+     - 26.00 mW
+     - 26.00 mW
+   * - Flip-flops
+     - 16.82 mW
+     - 15.97 mW
+   * - Clock tree
+     - 5.44 mW
+     - 4.67 mW
+   * - Combinational
+     - 5.79 mW
+     - 5.76 mW
+   * - Hold cells, inside the parts above
+     - 0.55 mW
+     - 0.33 mW
+   * - Leakage, inside the parts above
+     - 1.44 mW
+     - 1.44 mW
+   * - Standard-cell area
+     - 8,516.9 um2
+     - 8,591.1 um2
+   * - Hold cells by cause
+     - 3,631: scan shift 2,558, SRAM input 504, ingest port input 293, register to register 250, scan input port 19, register port input 7
+     - 2,377: scan shift 1,400, SRAM input 548, ingest port input 272, register to register 134, scan input port 21, register port input 1, reset port input 1
+   * - Setup at SS (func), hold at FF
+     - +102.5 ps, +11.8 ps
+     - +63.7 ps, +10.7 ps
+   * - clk_core insertion and skew over every sink
+     - at most 299.9 ps and 58.8 ps
+     - at most 328.6 ps and 67.8 ps, the 13 gated macro clock pins included
+   * - Static IR drop
+     - 1.87% VDD, 2.05% VSS
+     - 1.26% VDD, 1.14% VSS
+
+The ``occ_eco_metal`` column is the release 1.3 run of commit f8d5c32, and the ``occ_lp`` column the release 1.4 run of commit bc42f83.
+Power by part comes from ``make power-parts`` on each sign-off run, the hold cells from ``make hold-report``, and insertion and skew from the own clock script.

@@ -81,6 +81,22 @@ occ_eco_metal,synth_cells,50661
 occ_eco_metal,tile_cycles_at_4_lanes,1040
 occ_eco_metal,timed_endpoints,49393
 occ_eco_metal,wire_length_um,360879
+occ_eco_metal_1200,bench_lanes,4
+occ_eco_metal_1200,bench_tile_cycles,1040
+occ_eco_metal_1200,cell_area_um2,8646.92
+occ_eco_metal_1200,core_area_um2,33450.2
+occ_eco_metal_1200,die_area_um2,35149.6
+occ_eco_metal_1200,excepted_endpoints,1042
+occ_eco_metal_1200,exceptions,12
+occ_eco_metal_1200,hold_slack_ns,0.014831
+occ_eco_metal_1200,max_delays_ns,0.8
+occ_eco_metal_1200,period_ns,0.833
+occ_eco_metal_1200,power_mw,108.628
+occ_eco_metal_1200,setup_slack_ns,0.010326
+occ_eco_metal_1200,synth_cells,50648
+occ_eco_metal_1200,tile_cycles_at_4_lanes,1040
+occ_eco_metal_1200,timed_endpoints,49403
+occ_eco_metal_1200,wire_length_um,361806
 occ_l2,bench_lanes,2
 occ_l2,bench_tile_cycles,2062
 occ_l2,cell_area_um2,5187.17
@@ -129,3 +145,19 @@ occ_metal,synth_cells,48800
 occ_metal,tile_cycles_at_4_lanes,1040
 occ_metal,timed_endpoints,49157
 occ_metal,wire_length_um,354897
+occ_metal_1200,bench_lanes,4
+occ_metal_1200,bench_tile_cycles,1040
+occ_metal_1200,cell_area_um2,8596.4
+occ_metal_1200,core_area_um2,33450.2
+occ_metal_1200,die_area_um2,35149.6
+occ_metal_1200,excepted_endpoints,1038
+occ_metal_1200,exceptions,12
+occ_metal_1200,hold_slack_ns,0.013741
+occ_metal_1200,max_delays_ns,0.8
+occ_metal_1200,period_ns,0.833
+occ_metal_1200,power_mw,108.47
+occ_metal_1200,setup_slack_ns,0.010925
+occ_metal_1200,synth_cells,49335
+occ_metal_1200,tile_cycles_at_4_lanes,1040
+occ_metal_1200,timed_endpoints,49167
+occ_metal_1200,wire_length_um,356862
