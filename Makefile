@@ -259,6 +259,7 @@ include eco/metal.mk
 include flow/derivative.mk
 include flow/handoff.mk
 include eco/metal_timing.mk
+include flow/scan_enable.mk
 include flow/faults.mk
 
 # RUN EXCERPTS

@@ -63,8 +63,8 @@ set_output_delay {*}$reg_edge -min 0 [get_ports {scan_out[7]}]
 
 # The layout leaves scan_en free so that the shift paths get hold repair in the functional timing too.
 # scan_en only changes while the clocks are stopped between shift and capture, or at the 100 MHz shift
-# clock. Its setup is therefore timed in the shift mode and not against the 1 GHz core clock. Its hold
-# stays timed.
+# clock. Its setup is therefore timed in the shift mode, against the shift clock, and not against the
+# 1 GHz core clock. Its hold stays timed here as well.
 if {[info exists ::env(SCAN_ENABLE_FREE)] && $::env(SCAN_ENABLE_FREE)} {
     set_input_delay {*}$core_edge -max 400 [get_ports scan_en]
     set_input_delay {*}$core_edge -min 0 [get_ports scan_en]

@@ -63,6 +63,7 @@ For shift, the tester drives ``scan_en`` and ``scan_mode`` high, runs both clock
 ``scan_mode`` hands the raw reset ports to every flop and opens every clock gate.
 In functional mode both signals must be low, and the functional constraints and timing models hold them at 0.
 Chains 0 to 6 take the input stream's port budget on ``clk_core``, and chain 7 takes the register port's on ``clk_reg``.
+``scan_en`` takes the input stream's budget on ``clk_core`` as well, and the shift constraints (``occ_shift.sdc``) time its setup and hold at every scan flop's scan enable, together with the shift and capture paths, at 100 MHz.
 The block keeps at least 10 ps of hold at FF on every path in every revision (11.8 ps at the least, in the sign-off of commit ee050a6), and the scan ports have their hold inside that.
 
 Pins and routing

@@ -1,8 +1,9 @@
 source [file join [file dirname [info script]] common.tcl]
 
 # The views are written from the sign-off's constraints. The layout leaves
-# scan_en free under a setup false path that sign-off never times, so the
-# setting is dropped here whatever the caller passes.
+# scan_en free in the functional constraints under a setup false path, which
+# sign-off's constraints do not have, so the setting is dropped here whatever
+# the caller passes.
 unset -nocomplain ::env(SCAN_ENABLE_FREE)
 
 set views_dir $::env(VIEWS_DIR)

@@ -9,7 +9,8 @@ The constraints gave ``scan_en`` the register port's 4,500 ps budget on ``clk_re
 Timing repair then swapped the threshold flavor of about 9,400 cells to chase a path that does not exist in operation.
 
 ``scan_en`` only changes while the clocks are stopped between shift and capture, or at the 100 MHz shift clock.
-The free variant now gives it the ingest budget on ``clk_core`` and a setup false path, with hold still timed, and the shift mode times its setup.
+The free variant now gives it the ingest budget on ``clk_core`` and a setup false path, with hold still timed.
+Sign-off's shift mode times its setup and hold at the 100 MHz shift clock, with the same budget (run record *Timing of scan_en in shift mode*).
 Sign-off's functional mode holds ``scan_en`` at 0 by case analysis and is not affected.
 
 .. list-table::
