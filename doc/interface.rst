@@ -247,7 +247,8 @@ Flow control
 ``s_axis_tready`` is low in these cases:
 
 * while the core is in reset,
-* at a tile's first beat, until the tile buffer it loads into has been released by the lanes,
+* at a tile's first beat, until the previous tile has finished loading (at least 10 cycles after its last beat) and the tile buffer it loads into has been released by the lanes,
+* for one cycle after a beat at a tile's last position, also one that drops the tile,
 * while an initial-label word waits for the label plane and the next beat would produce another.
 
 Beats that the block discards (see Framing errors) are accepted with ``s_axis_tready`` high.
@@ -287,6 +288,7 @@ A register access is a four-phase handshake on ``clk_reg``:
 
 The latency of each phase is not fixed, because request and acknowledge pass synchronizers and an access waits out a core reset.
 A master must wait for each edge of ``reg_ack`` and never count cycles.
+``clk_reg`` may stop at any time outside a reset, and an access in flight completes once it runs again.
 
 Register map
 ------------
@@ -410,6 +412,7 @@ Both sets reset to the reset values above, so a frame runs correctly without any
 The frame's width, height, curve and shift are used by the ingest for that frame.
 Passes and the penalty table travel with each tile, so a tile relaxes with the values of its frame even while the next frame loads with another set.
 A write to a staged register never changes a frame that has already started.
+A commit that changes FRAME must be acknowledged before the source offers the first beat of the frame that is to use it.
 
 To commit a set as a whole, software writes it only while PENDING reads 0.
 A staged write made while PENDING is 1 joins the pending commit if the core performs it before the next frame start.
@@ -432,6 +435,7 @@ Each of these cases is a framing error:
 * a beat with ``s_axis_tuser`` = 0 where a frame's first beat is expected, after the last tile of a frame.
 
 A framing error sets STATUS.FRAMING_ERROR, drops the tile in progress together with the beat, and makes the ingest discard beats until the next beat with ``s_axis_tuser`` = 1.
+Discarded beats are never framing errors.
 A beat that carries both flags starts the new frame (and takes a pending commit) and is then an error by the first case, so that frame is discarded.
 After a core reset the ingest also discards beats until a beat with ``s_axis_tuser`` = 1, without setting the error bit.
 

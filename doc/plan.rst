@@ -227,7 +227,7 @@ A tile of P passes then takes P * 16 * 64 / LANES cycles plus LANES plus the pip
 The ingest of the next tile (1,024 beats) runs underneath, so at four lanes and fewer than four passes the input rate sets the tile time.
 
 8K at 120 frames/s is 1,920 x 1,080 blocks, 2,073,600 blocks per frame and 0.25 G blocks/s.
-A frame of 2,010 full tiles and 30 half tiles then allows about 4,080 cycles per tile.
+A frame of 2,010 full tiles and 30 half tiles takes 2,040 tile times, because a pass runs its full length whatever the number of present rows, so 120 frames/s allows about 4,085 cycles per tile.
 
 .. list-table::
    :header-rows: 1
@@ -242,31 +242,31 @@ A frame of 2,010 full tiles and 30 half tiles then allows about 4,080 cycles per
      - 4
      - 1,060
      - 0.97
-     - 466
+     - 462
    * - 4
      - 8
      - 2,084
      - 0.49
-     - 237
+     - 235
    * - 4
      - 12
      - 3,108
      - 0.33
-     - 159
+     - 158
    * - 2
      - 7
      - 3,620
      - 0.28
-     - 136
+     - 135
    * - 2
      - 8
      - 4,132
      - 0.25
-     - 119.5
+     - 118.6
 
 The table assumes about 36 cycles of lane stagger and pipeline per tile, which the workload run replaces with its measured ``FIGURE tile_cycles``.
 The specification's throughput limit is 1,100 cycles per tile at four passes. At another lane count the measured cycles are scaled by LANES / 4 before the comparison.
-On these estimates, eight passes at two lanes miss 120 frames/s by about half a percent and seven passes meet it.
+On these estimates, eight passes at two lanes miss 120 frames/s by about 1% and seven passes meet it.
 
 Clocks and resets
 =================
