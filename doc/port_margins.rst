@@ -1,4 +1,4 @@
-.. Written by scripts/margin_table.py from the hand-off model checks of commit 24b3d15.
+.. Written by scripts/margin_table.py from the hand-off model checks of commit 80d41ec.
 
 ====================  ===========  ===========  =============  =================  ============  ================  ==================  ======================  ===========  ===========
 Port                  ``occ``      ``occ_eco``  ``occ_metal``  ``occ_eco_metal``  ``occ_1200``  ``occ_eco_1200``  ``occ_metal_1200``  ``occ_eco_metal_1200``  ``occ_l2``   ``occ_lp``

@@ -410,8 +410,28 @@ Overflow is global-route overflow and DRC the router's markers.
      - 0
      - 8,591 (``occ_lp``)
      - 54.4 (``occ_lp``)
+   * - Paths from ``scan_en`` in shift mode, with the constraints of 24b3d15 and of 80d41ec, on the layouts of the 80d41ec run
+     - `scan_enable_shift.rst <scan_enable_shift.rst>`_
+     - timing of the routed levels (no path before; after, every scan flop reached)
+     - +8,050.6 (``scan_en``, setup)
+     - 0
+     - +18.2 (``scan_en``, FF)
+     - -
+     - -
+     - -
+     - -
+   * - Clean checkout of 80d41ec, all ten levels
+     - `release_1_7.rst <release_1_7.rst>`_
+     - sign-off and release sign-off (SIGNOFF PASS, own checks pass, hand-off with both view checks)
+     - +123.9, +102.6, +123.7, +102.5, +11.6, +10.7, +10.9, +10.3, +93.5, +63.7
+     - 0
+     - +15.3, +11.8, +15.3, +11.8, +13.7, +14.8, +13.7, +14.8, +11.8, +10.7
+     - 0
+     - 0
+     - 8,591 (``occ_lp``)
+     - 54.4 (``occ_lp``)
 
-``signoff.csv`` holds the figures of the clean run of commit bc42f83 for the eight levels of release 1.4, written by ``signoff run --record``, and the sign-off command compares later runs with it. It is identical to the committed file of that commit, whose rows for the seven levels of release 1.3 are those of the f8d5c32 run and whose ``occ_lp`` rows are those of its closure run. The clean runs of ffa39ab (release 1.5) and 24b3d15 (release 1.6) wrote those rows again byte for byte, and the 24b3d15 run added the rows of ``occ_metal_1200`` and ``occ_eco_metal_1200``.
+``signoff.csv`` holds the figures of the clean run of commit bc42f83 for the eight levels of release 1.4, written by ``signoff run --record``, and the sign-off command compares later runs with it. It is identical to the committed file of that commit, whose rows for the seven levels of release 1.3 are those of the f8d5c32 run and whose ``occ_lp`` rows are those of its closure run. The clean runs of ffa39ab (release 1.5) and 24b3d15 (release 1.6) wrote those rows again byte for byte, and the 24b3d15 run added the rows of ``occ_metal_1200`` and ``occ_eco_metal_1200``. The clean run of 80d41ec (release 1.7) changed ``timed_endpoints`` and ``exceptions`` on every level, since the shift mode now times ``scan_en``, and wrote every other row again unchanged.
 ``layout.png`` and ``layout_1200.png`` are the routed bases with their spare cells marked in blue, ``layout_eco.png`` and ``layout_eco_1200.png`` the tie-break ECOs with their new cells circled in red, ``layout_metal.png``, ``layout_eco_metal.png``, ``layout_metal_1200.png`` and ``layout_eco_metal_1200.png`` the metal revisions with the spares that they use circled in red and their rewired nets in yellow, and ``layout_l2.png`` and ``layout_lp.png`` the two-lane derivative and the power revision with their spare cells in blue. The two 1.2 GHz metal pictures come from the 24b3d15 run and the others from the bc42f83 run, whose layouts are byte for byte those of every later release.
 They are drawn by ``make picture-final``, ``make eco-picture`` and the metal levels' ``-picture`` targets, and reduced by ``make runs-pictures``.
-``signoff/`` holds excerpts of the 24b3d15 run for all ten levels, written by ``make excerpts``.
+``signoff/`` holds excerpts of the 80d41ec run for all ten levels, written by ``make excerpts``.

@@ -26,11 +26,11 @@ Run records are in [runs/](runs/README.rst).
 
 Drop-in covers outline, pins, supply, function and registers, not the clock arrival, from which each level's port budgets count ([doc/integration.rst](doc/integration.rst), section Drop-in timing).
 
-## Release 1.6
+## Release 1.7
 
-Release 1.6 is the design at commit 24b3d15; later commits add only run records and documents.
-It adds `occ_metal_1200` and `occ_eco_metal_1200` ([runs/metal_eco.rst](runs/metal_eco.rst)).
-A clean checkout, rebuilt by `make signoff RECORD=1`, gave **SIGNOFF PASS** for all ten levels, the own checks passed on all ten, `make signoff-release` gave SIGNOFF PASS for each, `make handoff` built all ten folders with both view checks passing, and the eight released final DEFs and their `runs/signoff.csv` rows came out as in release 1.5 ([runs/release_1_6.rst](runs/release_1_6.rst)).
+Release 1.7 is the design at commit 80d41ec; later commits add only run records and documents.
+It times `scan_en` in shift mode at every scan flop, which the shift constraints had held at 1 ([runs/scan_enable_shift.rst](runs/scan_enable_shift.rst)), and corrects the specification's flow-control, framing, handshake, commit and throughput text.
+A clean checkout, rebuilt by `make signoff RECORD=1`, gave **SIGNOFF PASS** for all ten levels, the own checks passed on all ten, `make signoff-release` gave SIGNOFF PASS for each, `make handoff` built all ten folders with both view checks passing, and the ten final DEFs came out as in release 1.6 ([runs/release_1_7.rst](runs/release_1_7.rst)).
 Nothing stands in `signoff/pending` or `tb/pending`.
 
 ## Targets
@@ -50,14 +50,14 @@ Nothing stands in `signoff/pending` or `tb/pending`.
 | Power on the workload | reported; at most 76 mW for `occ_lp` | 71.2 to 108.6 mW; `occ_lp` 71.2 mW | sign-off (estimate, TT) |
 | Throughput | at most 1,100 cycles per 4-pass tile at 4 lanes (2,200 at two) | 1,040 cycles; 2,062 at two lanes | testbench |
 | Size | about 50,000 cells | 48,709 to 50,661 after synthesis at four lanes | sign-off |
-| Full scan, reset | eight chains, chain 7 on clk_reg; no control output unknown after reset | met on every final netlist | own scripts |
+| Full scan, reset | eight chains, chain 7 on clk_reg; no control output unknown after reset | met on every final netlist; `scan_en` timed at every scan flop in shift mode (least hold +18.2 ps at FF, `occ_metal`) | own scripts, sign-off |
 | Testbench | self-checking, 12 runs | all pass on RTL and both netlists; lines 100%, branches 100% (99.6% on `occ_lp`); mutants 100% | sign-off |
 | DRC, LVS, routing | no error beyond a stock block's | 0 violations, 0 router markers | sign-off |
 | ECO | at most 500 cells added, moved or resized; metal revisions: no cell changed | 276 and 429 added, 0 moved or resized; metal revisions 0 | sign-off frozen check |
 
 ## Results
 
-From the release 1.6 run of commit 24b3d15. Setup at SS in func and shift, hold at SS and FF, clk_core mean arrival at SS and insertion and skew over every sink (own clock script), static IR drop, workload power with leakage, cells after synthesis and placed, scan shift cycles, and ECO cells added, moved, resized and removed.
+From the release 1.7 run of commit 80d41ec. Setup at SS in func and shift, hold at SS and FF, clk_core mean arrival at SS and insertion and skew over every sink (own clock script), static IR drop, workload power with leakage, cells after synthesis and placed, scan shift cycles, and ECO cells added, moved, resized and removed.
 
 | Level | Setup func, shift | Hold SS, FF | Arrival, insertion, skew | IR VDD, VSS | Power (leakage) | Cells | Shift cycles | ECO cells | Sign-off |
 |---|---|---|---|---|---|---|---|---|---|
@@ -100,6 +100,7 @@ The tools are the installed `signoff` command, the project's sign-off, and the s
 | `make signoff` | all ten levels rebuilt to GDS, then each whole sign-off with its own checks; `RECORD=1` writes `runs/signoff.csv` |
 | `make signoff-release` | `signoff run --release` for each level on the build that `make signoff` judged |
 | `make metal-timing` | the metal revisions' per-net timing with sign-off's extraction beside it |
+| `make scan-enable-timing`, `make scan-enable-before` | the paths from `scan_en` in shift mode on each level that the last `make signoff` judged, with the committed constraints and with those of an earlier commit (`SCAN_ENABLE_BEFORE`) |
 | `make handoff` | each level's folder in `build/handoff/`, refused unless its sign-off and own checks passed on the handed files and both view checks pass |
 | `make dropin`, `make margins` | the drop-in and per-port variation tables of the integration notes, from the last hand-off |
 | `make drc-seeds`, `make excerpts`, `make runs-pictures` | DRC at further seeds, the report excerpts and the pictures in `runs/` |
